@@ -86,7 +86,7 @@ define lane_openroad
 	echo "lane $(1): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-scan lane-cts lane-route lane-final lane-abstract \
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-scan lane-cts lane-route lane-eco lane-final lane-abstract \
         ci-lane lane-clean
 
 # Synthesis
@@ -177,11 +177,22 @@ $(LANE_DIR)/6_2_route.odb: $(LANE_DIR)/6_2_route.stamp $(LANE_DIR)/6_1_global_ro
 
 lane-route: $(LANE_DIR)/6_2_route.odb
 
-# Fill, final database, DEF, netlist and GDS
-$(LANE_DIR)/6_final.stamp: $(LANE_DIR)/6_2_route.stamp FORCE
-	$(call content_stamp,$@,$(LANE_DIR)/6_2_route.stamp $(LANE_SCRIPTS)/final.tcl $(LANE_SCRIPTS)/stream.py $(LANE_COMMON) $(LANE_SDC))
+# Timing ECO on the routed database: extraction in a session of its own,
+# then repair and routing of the changed nets
+$(LANE_DIR)/6_3_eco.stamp: $(LANE_DIR)/6_2_route.stamp FORCE
+	$(call content_stamp,$@,$(LANE_DIR)/6_2_route.stamp $(LANE_SCRIPTS)/eco_extract.tcl $(LANE_SCRIPTS)/eco.tcl $(LANE_COMMON) $(LANE_SDC))
 
-$(LANE_DIR)/6_final.odb: $(LANE_DIR)/6_final.stamp $(LANE_DIR)/6_2_route.odb
+$(LANE_DIR)/6_3_eco.odb: $(LANE_DIR)/6_3_eco.stamp $(LANE_DIR)/6_2_route.odb
+	$(call lane_openroad,eco_extract)
+	$(call lane_openroad,eco)
+
+lane-eco: $(LANE_DIR)/6_3_eco.odb
+
+# Fill, final database, DEF, netlist and GDS
+$(LANE_DIR)/6_final.stamp: $(LANE_DIR)/6_3_eco.stamp FORCE
+	$(call content_stamp,$@,$(LANE_DIR)/6_3_eco.stamp $(LANE_SCRIPTS)/final.tcl $(LANE_SCRIPTS)/stream.py $(LANE_COMMON) $(LANE_SDC))
+
+$(LANE_DIR)/6_final.odb: $(LANE_DIR)/6_final.stamp $(LANE_DIR)/6_3_eco.odb
 	$(call lane_openroad,final)
 
 $(LANE_DIR)/final.gds: $(LANE_DIR)/6_final.odb
@@ -195,10 +206,10 @@ $(LANE_DIR)/final.gds: $(LANE_DIR)/6_final.odb
 lane-final: $(LANE_DIR)/final.gds
 
 # Abstract and timing views for the top
-$(LANE_DIR)/5_abstract.stamp: $(LANE_DIR)/5_cts.stamp FORCE
-	$(call content_stamp,$@,$(LANE_DIR)/5_cts.stamp $(LANE_SCRIPTS)/abstract.tcl $(LANE_SCRIPTS)/timing_model.tcl $(LANE_COMMON) $(LANE_SDC))
+$(LANE_DIR)/7_abstract.stamp: $(LANE_DIR)/6_final.stamp FORCE
+	$(call content_stamp,$@,$(LANE_DIR)/6_final.stamp $(LANE_SCRIPTS)/abstract.tcl $(LANE_SCRIPTS)/timing_model.tcl $(LANE_COMMON) $(LANE_SDC))
 
-$(LANE_DIR)/$(LANE).lef: $(LANE_DIR)/5_abstract.stamp $(LANE_DIR)/5_cts.odb
+$(LANE_DIR)/$(LANE).lef: $(LANE_DIR)/7_abstract.stamp $(LANE_DIR)/6_final.odb
 	$(call lane_openroad,abstract)
 	$(call lane_openroad,timing_model,VIEW_CORNER=SS)
 	@mv $(LANE_LOGS)/timing_model.log $(LANE_LOGS)/timing_model_SS.log
@@ -208,6 +219,25 @@ $(LANE_DIR)/$(LANE).lef: $(LANE_DIR)/5_abstract.stamp $(LANE_DIR)/5_cts.odb
 	@mv $(LANE_LOGS)/timing_model.log $(LANE_LOGS)/timing_model_TT.log
 
 lane-abstract: $(LANE_DIR)/$(LANE).lef
+
+# Constraints of each mode with the port budgets resolved on the final lane
+LANE_MODE_SDC := $(foreach mode,func capture shift,$(LANE_DIR)/views/$(LANE)_$(mode).sdc)
+
+$(LANE_DIR)/views/$(LANE)_%.sdc: $(LANE_DIR)/7_abstract.stamp $(LANE_DIR)/6_final.odb $(LANE_SCRIPTS)/mode_sdc.tcl
+	$(call lane_openroad,mode_sdc,VIEW_MODE=$*)
+	@mv $(LANE_LOGS)/mode_sdc.log $(LANE_LOGS)/mode_sdc_$*.log
+
+# Hand-off views of the lane in one folder
+HANDOFF_DIR  := $(BUILD_DIR)/handoff
+
+.PHONY: lane-handoff
+lane-handoff: $(LANE_DIR)/final.gds $(LANE_DIR)/$(LANE).lef $(LANE_MODE_SDC)
+	@mkdir -p $(HANDOFF_DIR)/$(LANE)
+	cp $(LANE_DIR)/final.gds $(HANDOFF_DIR)/$(LANE)/$(LANE).gds
+	cp $(LANE_DIR)/$(LANE).lef $(foreach corner,SS TT FF,$(LANE_DIR)/$(LANE)_$(corner).lib) $(LANE_MODE_SDC) $(HANDOFF_DIR)/$(LANE)/
+	cp $(LANE_DIR)/6_final.v $(HANDOFF_DIR)/$(LANE)/$(LANE).v
+	cp $(LANE_DIR)/6_final.spef $(HANDOFF_DIR)/$(LANE)/$(LANE).spef
+	@ls -l $(HANDOFF_DIR)/$(LANE)
 
 # CI: synthesis through global placement with every check
 ci-lane: $(LANE_DIR)/4_1_global_place.odb
@@ -219,6 +249,40 @@ lane-clean:
 # Top partition
 # ----------------------------------------------------------------------------
 -include $(FLOW_DIR)/trc_top.mk
+
+# ----------------------------------------------------------------------------
+# The project's own checks
+# ----------------------------------------------------------------------------
+-include $(FLOW_DIR)/checks.mk
+-include $(FLOW_DIR)/scan_checks.mk
+-include $(FLOW_DIR)/ir.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level is built to GDS and its views, then judged by the signoff
+# command, the lane first since the top's run needs the lane's verdict. Each
+# run writes build/signoff/NAME. The project's own checks follow; make -k
+# runs them all even when one fails.
+SIGNOFF       ?= signoff
+OWN_CHECKS    := four-state flat-timing clock-insertion slvt-share \
+                 check-chains-lane check-chains-top shift-sim-lane shift-sim-top \
+                 ir-lane ir-top ir-flat
+
+.PHONY: signoff signoff-lane signoff-top own-checks four-state
+
+signoff-lane: lane-final lane-abstract
+	$(SIGNOFF) run signoff/$(LANE).toml -j 4
+
+signoff-top: signoff-lane top-final
+	$(SIGNOFF) run signoff/$(TOP).toml -j 4
+
+four-state:
+	scripts/four_state.sh
+
+own-checks: $(OWN_CHECKS)
+
+signoff: signoff-lane signoff-top own-checks
 
 # ----------------------------------------------------------------------------
 # Layout pictures

@@ -72,7 +72,7 @@ foreach size {4 8 12f} {
 clock_tree_synthesis -root_buf [lindex $tree_buffers end] -buf_list $tree_buffers \
     -sink_clustering_enable -apply_ndr none
 
-# Each SRAM clock pin gets a buffer of its own, a twin of the nearest leaf
+# Each SRAM clock pin gets a buffer of its own, a sibling of the nearest leaf
 # buffer of the tree that the mux drives without a clock gate between, on
 # the same parent net. The pin's 25 fF would slow a shared leaf's flops.
 proc term_centre {term} {
@@ -99,6 +99,9 @@ if {![llength $leaves]} {
     error "no leaf buffer of the register tree found"
 }
 
+# The sibling is the largest tree buffer, since the pin's 25 fF on a leaf's
+# size made each SRAM the lane's latest sink.
+set sram_buffer [[ord::get_db] findMaster [lindex $tree_buffers end]]
 set index 0
 foreach term $sram_clocks {
     lassign [term_centre $term] x y
@@ -112,7 +115,7 @@ foreach term $sram_clocks {
             set best_distance $distance
         }
     }
-    set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_sram_$index"]
+    set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$index"]
     set net    [odb::dbNet_create $block "clknet_sram_$index"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
@@ -120,7 +123,7 @@ foreach term $sram_clocks {
     $term connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "%s clock from %s, twin of %s" [[$term getInst] getName] [$buffer getName] [$best getName]]
+    puts [format "%s clock from %s, sibling of %s" [[$term getInst] getName] [$buffer getName] [$best getName]]
     incr index
 }
 global_connect
@@ -152,8 +155,8 @@ report_lane_corners $report_dir/cts_built_corners.txt
 # ----------------------------------------------------------------------------
 # A hold margin of 6 ps covers the 4 to 6 ps by which hold inside a block
 # reads worse in flat timing of the top than alone.
-repair_timing -setup -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 6 -max_utilization 70
+repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_buffer_removal
+repair_timing -hold -hold_margin 6 -max_utilization 70 -skip_buffer_removal
 detailed_placement
 optimize_mirroring
 check_placement -verbose

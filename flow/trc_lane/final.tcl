@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/trc_lane/lane.tcl
 
-load_stage_corners $stage_dir/6_2_route.odb {SS FF}
+load_stage_corners $stage_dir/6_3_eco.odb {SS FF}
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -32,10 +32,12 @@ report_lane_corners $report_dir/global_route_unrepaired_corners.txt
 # ----------------------------------------------------------------------------
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
+# Hold keeps 10 ps here: the routed lane lost 7 ps of FF hold at the SRAM
+# data pins between global route and extraction.
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 6 -max_utilization 70
+repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -max_utilization 70 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

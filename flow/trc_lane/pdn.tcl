@@ -18,12 +18,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard-cell grid
 # ----------------------------------------------------------------------------
 # M1 and M2 follow the rows, M5 straps run north-south and M6 straps east-west.
+# The M5 pitch is 2.7 um because most of the static drop lies along the thin
+# M2 rails between their via stacks: at 5.4 um the routed lane dropped 0.50%
+# against its 0.4% limit.
 # The M6 straps are the lane's supply pins, which the top reaches by M7 via
 # stacks. Straps cross the SRAMs, whose obstructions end at M4.
 define_pdn_grid -name lane -voltage_domains CORE -pins M6
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid lane -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}

@@ -29,7 +29,7 @@ report_lane_timing $report_dir/place_repair_design_timing.txt
 # ----------------------------------------------------------------------------
 # Sizing, buffering and moves to SLVT on the critical paths, held below 28%
 # of the cells by the share check
-repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 

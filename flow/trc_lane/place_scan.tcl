@@ -64,7 +64,7 @@ report_lane_figures $report_dir/place_scan.txt
 report_lane_timing $report_dir/place_scan_timing.txt
 
 # What setup repair recovers of the scan flops' cost
-repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -291,7 +291,7 @@ estimate_parasitics -placement
 report_lane_figures $report_dir/scan_repair_design.txt
 report_lane_timing $report_dir/scan_repair_design_timing.txt
 
-repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_buffer_removal
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -9,12 +9,11 @@ source $::env(FLOW_DIR)/trc_lane/lane.tcl
 set corner $::env(VIEW_CORNER)
 set ::lane_timing_view 1
 
-# The view is written from the clock-tree database, so that its clock arcs
-# carry the lane's real insertion delay and not an unbuffered clock net.
-load_stage $stage_dir/5_cts.odb $corner
+# The view is written from the final database and its extracted parasitics,
+# so that its clock arcs carry the routed lane's insertion delay.
+load_stage $stage_dir/6_final.odb $corner
 set clock_tree_built 1
 read_lane_sdc constraints/trc_lane_flow.sdc
-set_flow_rc
-estimate_parasitics -placement
+read_spef $stage_dir/6_final.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $stage_dir/${design}_$corner.lib
