@@ -250,6 +250,40 @@ lane-clean:
 # ----------------------------------------------------------------------------
 -include $(FLOW_DIR)/trc_top.mk
 
+# Hand-off views of the top: abstract, one timing view a corner, each
+# session with one corner loaded, and the resolved constraints of each mode
+TOP_VIEW_SCRIPTS := $(TOP_SCRIPTS)/abstract.tcl $(TOP_SCRIPTS)/timing_model.tcl $(TOP_SCRIPTS)/mode_sdc.tcl
+TOP_MODE_SDC     := $(foreach mode,func capture shift,$(TOP_DIR)/views/$(TOP)_$(mode).sdc)
+
+$(TOP_DIR)/7_abstract.stamp: $(TOP_DIR)/6_final.stamp FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/6_final.stamp $(TOP_VIEW_SCRIPTS) $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP_DIR)/$(TOP).lef: $(TOP_DIR)/7_abstract.stamp $(TOP_DIR)/6_final.odb
+	$(call top_openroad,abstract)
+	$(call top_openroad,timing_model,VIEW_CORNER=SS)
+	@mv $(TOP_LOGS)/timing_model.log $(TOP_LOGS)/timing_model_SS.log
+	$(call top_openroad,timing_model,VIEW_CORNER=FF)
+	@mv $(TOP_LOGS)/timing_model.log $(TOP_LOGS)/timing_model_FF.log
+	$(call top_openroad,timing_model,VIEW_CORNER=TT)
+	@mv $(TOP_LOGS)/timing_model.log $(TOP_LOGS)/timing_model_TT.log
+
+$(TOP_DIR)/views/$(TOP)_%.sdc: $(TOP_DIR)/7_abstract.stamp $(TOP_DIR)/6_final.odb
+	$(call top_openroad,mode_sdc,VIEW_MODE=$*)
+	@mv $(TOP_LOGS)/mode_sdc.log $(TOP_LOGS)/mode_sdc_$*.log
+
+.PHONY: top-abstract top-handoff handoff
+top-abstract: $(TOP_DIR)/$(TOP).lef
+
+top-handoff: $(TOP_DIR)/final.gds $(TOP_DIR)/$(TOP).lef $(TOP_MODE_SDC)
+	@mkdir -p $(HANDOFF_DIR)/$(TOP)
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
+	cp $(TOP_DIR)/$(TOP).lef $(foreach corner,SS TT FF,$(TOP_DIR)/$(TOP)_$(corner).lib) $(TOP_MODE_SDC) $(HANDOFF_DIR)/$(TOP)/
+	cp $(TOP_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
+	cp $(TOP_DIR)/6_final.spef $(HANDOFF_DIR)/$(TOP)/$(TOP).spef
+	@ls -l $(HANDOFF_DIR)/$(TOP)
+
+handoff: lane-handoff top-handoff
+
 # ----------------------------------------------------------------------------
 # The project's own checks
 # ----------------------------------------------------------------------------
@@ -282,7 +316,7 @@ four-state:
 
 own-checks: $(OWN_CHECKS)
 
-signoff: signoff-lane signoff-top own-checks
+signoff: signoff-lane signoff-top handoff own-checks
 
 # ----------------------------------------------------------------------------
 # Layout pictures
@@ -293,7 +327,16 @@ doc/pictures/%_placed.png: $(BUILD_DIR)/%/4_place.odb $(FLOW_DIR)/picture.tcl $(
 	PICTURE_DB=$< PICTURE_DUMP=$(BUILD_DIR)/pictures/$*.txt $(OPENROAD) -no_init -exit $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/pictures/$*.log 2>&1
 	python3 $(FLOW_DIR)/picture.py $(BUILD_DIR)/pictures/$*.txt $@ "$* placed"
 
-doc/pictures/trc_top_ir_placed.png: $(BUILD_DIR)/trc_top/reports/ir_map.png
+# Routed layouts from their GDS, metals only
+doc/pictures/%_final.png: $(BUILD_DIR)/%/final.gds $(FLOW_DIR)/gds_picture.py
+	@mkdir -p doc/pictures
+	$${PYTHON_EXE:-python3} $(FLOW_DIR)/gds_picture.py $< $@ 1600 $(if $(filter trc_top,$*),520,1020)
+
+# Static IR maps of both workloads
+doc/pictures/ir_%.png: $(BUILD_DIR)/ir/%/ir_map.png
 	cp $< $@
 
-pictures: doc/pictures/trc_lane_placed.png doc/pictures/trc_top_placed.png doc/pictures/trc_top_ir_placed.png
+IR_PICTURES := $(foreach level,lane top flat,$(foreach load,dense shift,doc/pictures/ir_$(level)_$(load).png))
+
+pictures: doc/pictures/trc_lane_placed.png doc/pictures/trc_top_placed.png \
+          doc/pictures/trc_lane_final.png doc/pictures/trc_top_final.png $(IR_PICTURES)
