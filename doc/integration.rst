@@ -23,24 +23,28 @@ Cochabamba-TRC Interface Specification.
 =======
 
 The views below are built by the Makefile from a clean checkout, for the lane
-and for the top. The lane's views are needed only for flat analysis of the
-block, because the top's views already contain the lanes.
+and for the top, with ``make handoff`` into ``build/handoff/trc_lane`` and
+``build/handoff/trc_top``. The lane's views are needed only for flat analysis
+of the block, because the top's views already contain the lanes.
 
 =================== ============================== ================================
 view                lane (``trc_lane``)            top (``trc_top``)
 =================== ============================== ================================
-GDS                 one                            one, lanes included
-LEF                 one                            one
-Liberty             SS and FF                      SS and FF
-netlist             one, after scan and the tree   one, lanes as instances
-SPEF                SS and FF                      SS and FF
+GDS                 one                            one, lanes merged in
+LEF                 one, abstract                  one, abstract
+Liberty             SS, TT and FF                  SS, TT and FF
+netlist             one, after scan and ECO        one, lanes as instances
+SPEF                one, serving SS and FF         one, serving SS and FF
 SDC                 func, capture, shift           func, capture, shift
 =================== ============================== ================================
 
-The lane's abstract LEF and its SS and FF timing views are built today by
-``make lane-abstract`` into the lane's build folder, from the placed database.
-The routed views, the GDS, the SPEF and the hand-off folder follow with the
-clock tree, routing and sign-off stages, which are not built yet.
+Each Liberty view is written from the final database and its extracted
+parasitics in a session with only its own corner loaded, and with the inputs
+driven ideally, so that no arc carries the slow corner's delays or the
+driving cell of the constraints. Each mode's SDC is the mode's constraints
+read on the final database and written out with the port budgets resolved
+against the routed clock tree. The kit has one set of extraction rules, so
+one SPEF serves both corners.
 
 The SS corner is 0.63 V and 100 C. Setup and IR are signed off at SS, and hold
 at SS and FF, in all three modes with the shift stagger applied. Figures that

@@ -1,5 +1,5 @@
 # ============================================================================
-# trc_top.mk  Build of the top partition through placement and IR
+# trc_top.mk  Build of the top partition from synthesis to GDS
 # ============================================================================
 
 TOP          := trc_top
@@ -30,12 +30,13 @@ define top_openroad
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
 	@echo "top $(1): $(TOP_SCRIPTS)/$(1).tcl"
 	@start=$$(date +%s); \
-	$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit $(TOP_SCRIPTS)/$(1).tcl \
+	$(TOP_ENV) $(2) $(OPENROAD) -no_init -no_splash -exit $(TOP_SCRIPTS)/$(1).tcl \
 	    > $(TOP_LOGS)/$(1).log 2>&1 || { tail -20 $(TOP_LOGS)/$(1).log; exit 1; }; \
 	echo "top $(1): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-ir top-clean
+.PHONY: top-synth top-floorplan top-pdn top-place top-ir top-scan top-cts top-grt top-route top-eco \
+        top-final top-clean
 
 # Synthesis
 $(TOP_DIR)/1_synth.stamp: FORCE
@@ -80,19 +81,80 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.stamp $(TOP_DIR)/3_pdn.odb
 
 top-place: $(TOP_DIR)/4_place.odb
 
-# Static IR of the placed top and its drop map: the supply network and
-# loads from the database, then the drop solved on them
-$(TOP_DIR)/5_ir.stamp: $(TOP_DIR)/4_place.stamp FORCE
-	$(call content_stamp,$@,$(TOP_DIR)/4_place.stamp $(TOP_SCRIPTS)/ir.tcl $(TOP_SCRIPTS)/ir_solve.py $(TOP_SCRIPTS)/ir_map.py $(TOP_COMMON))
+# Static IR of the top under both workloads, with its maps (ir.mk)
+top-ir: ir-top
 
-$(TOP_REPORTS)/ir_map.png: $(TOP_DIR)/5_ir.stamp $(TOP_DIR)/4_place.odb
-	$(call top_openroad,ir)
-	python3 $(TOP_SCRIPTS)/ir_solve.py $(TOP_DIR) $(TOP_REPORTS) 0.63 > $(TOP_LOGS)/ir_solve.log 2>&1 \
-	    || { tail -20 $(TOP_LOGS)/ir_solve.log; exit 1; }
-	python3 $(TOP_SCRIPTS)/ir_map.py $(TOP_DIR) 0.63 $@
-	@cat $(TOP_REPORTS)/ir_summary.txt
+# Scan: SDFH flops, chains by phase and location, scan_en tree
+TOP_CHAIN_MAP := doc/scan/$(TOP)_chains.txt
 
-top-ir: $(TOP_REPORTS)/ir_map.png
+$(TOP_DIR)/4_2_scan.stamp: $(TOP_DIR)/4_place.stamp FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/4_place.stamp $(TOP_SCRIPTS)/scan.tcl $(FLOW_DIR)/scan_common.tcl $(TOP_COMMON) $(TOP_SDC) $(LANE_CHAIN_MAP))
+
+$(TOP_DIR)/4_2_scan.odb: $(TOP_DIR)/4_2_scan.stamp $(TOP_DIR)/4_place.odb
+	$(call top_openroad,scan,CHAIN_MAP=$(TOP_CHAIN_MAP) LANE_CHAIN_MAP=$(LANE_CHAIN_MAP))
+
+top-scan: $(TOP_DIR)/4_2_scan.odb
+
+# Clock trees: register trees under the stagger muxes, the trunk to the
+# lanes and muxes, the shift phases; repair at SS and FF
+$(TOP_DIR)/5_cts.stamp: $(TOP_DIR)/4_2_scan.stamp FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/4_2_scan.stamp $(TOP_SCRIPTS)/cts.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_LANE_VIEWS))
+
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.stamp $(TOP_DIR)/4_2_scan.odb
+	$(call top_openroad,cts)
+
+top-cts: $(TOP_DIR)/5_cts.odb
+
+# Global route, judged and repaired before detailed routing
+$(TOP_DIR)/6_1_global_route.stamp: $(TOP_DIR)/5_cts.stamp FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/5_cts.stamp $(TOP_SCRIPTS)/global_route.tcl $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP_DIR)/6_1_global_route.odb: $(TOP_DIR)/6_1_global_route.stamp $(TOP_DIR)/5_cts.odb
+	$(call top_openroad,global_route,REPAIR_MODE=func)
+	@mv $(TOP_LOGS)/global_route.log $(TOP_LOGS)/global_route_func.log
+	$(call top_openroad,global_route,REPAIR_MODE=shift)
+	@mv $(TOP_LOGS)/global_route.log $(TOP_LOGS)/global_route_shift.log
+
+top-grt: $(TOP_DIR)/6_1_global_route.odb
+
+# Detailed route
+$(TOP_DIR)/6_2_route.stamp: $(TOP_DIR)/6_1_global_route.stamp FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/6_1_global_route.stamp $(TOP_SCRIPTS)/route.tcl $(TOP_COMMON))
+
+$(TOP_DIR)/6_2_route.odb: $(TOP_DIR)/6_2_route.stamp $(TOP_DIR)/6_1_global_route.odb
+	$(call top_openroad,route)
+
+top-route: $(TOP_DIR)/6_2_route.odb
+
+# Repair on the routed database with extracted parasitics
+$(TOP_DIR)/6_3_eco.stamp: $(TOP_DIR)/6_2_route.stamp FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/6_2_route.stamp $(TOP_SCRIPTS)/eco.tcl $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/6_3_eco.stamp $(TOP_DIR)/6_2_route.odb
+	$(call top_openroad,eco)
+
+top-eco: $(TOP_DIR)/6_3_eco.odb
+
+# Fill, final database, DEF, netlist and parasitics, then the GDS with the
+# lane's layout merged in
+TOP_LANE_GDS := $(LANE_VIEW_DIR)/final.gds
+
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/6_3_eco.stamp FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/6_3_eco.stamp $(TOP_SCRIPTS)/final.tcl $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp $(TOP_DIR)/6_3_eco.odb
+	$(call top_openroad,final)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/6_final.odb $(TOP_SCRIPTS)/stream.py $(TOP_LANE_GDS) $(LANE_VIEW_DIR)/$(LANE).lef
+	@echo "top stream: $(TOP_SCRIPTS)/stream.py"
+	@start=$$(date +%s); \
+	klayout -b -r $(TOP_SCRIPTS)/stream.py -rd platform_dir=$(PLATFORM_DIR) -rd design=$(TOP) \
+	    -rd def_file=$(TOP_DIR)/6_final.def -rd lane_lef=$(LANE_VIEW_DIR)/$(LANE).lef \
+	    -rd lane_gds=$(TOP_LANE_GDS) -rd gds_file=$@ \
+	    > $(TOP_LOGS)/stream.log 2>&1 || { tail -20 $(TOP_LOGS)/stream.log; rm -f $@; exit 1; }; \
+	echo "top stream: $$(( $$(date +%s) - start )) s"
+
+top-final: $(TOP_DIR)/final.gds
 
 top-clean:
 	rm -rf $(TOP_DIR)

@@ -173,13 +173,22 @@ $flow_settings eval [list array set ::env [array get ::env]]
 $flow_settings eval {proc set_wire_rc args {}}
 $flow_settings eval [list source flow/common.tcl]
 
-foreach {level variable wanted} [list lane lane_max_layer $lane_top_layer top top_max_layer $top_top_layer] {
-    if {[$flow_settings eval [list info exists $variable]]} {
-        set value [$flow_settings eval [list set $variable]]
-        result "$level/routing_layer" [expr {$value eq $wanted}] "the flow routes up to $value, the target is $wanted"
-    } else {
-        result "$level/routing_layer" 0 "flow/common.tcl sets no $variable"
-    }
+if {[$flow_settings eval {info exists lane_max_layer}]} {
+    set value [$flow_settings eval {set lane_max_layer}]
+    result "lane/routing_layer" [expr {$value eq $lane_top_layer}] "the flow routes up to $value, the target is $lane_top_layer"
+} else {
+    result "lane/routing_layer" 0 "flow/common.tcl sets no lane_max_layer"
+}
+
+# The top's stages set their layers in the top's session setup, which needs
+# the database, so the setting is read from the file's text
+set channel [open flow/trc_top/top.tcl]
+set top_setup [read $channel]
+close $channel
+if {[regexp -line {^set top_max_layer\s+(\S+)\s*$} $top_setup -> value]} {
+    result "top/routing_layer" [expr {$value eq $top_top_layer}] "the flow routes up to $value, the target is $top_top_layer"
+} else {
+    result "top/routing_layer" 0 "flow/trc_top/top.tcl sets no top_max_layer"
 }
 interp delete $flow_settings
 

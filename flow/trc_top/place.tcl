@@ -35,6 +35,10 @@ write_db $stage_dir/4_1_global_place.odb
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
+# Each tie cell drives only nearby pins, since one tie net spanned the die
+# from lane 7 to lane 0 with a 9 ns slew
+repair_tie_fanout -separation 5 $tie_low_cell/L
+repair_tie_fanout -separation 5 $tie_high_cell/H
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -184,3 +184,165 @@ proc bump_sites {net} {
     }
     return $sites
 }
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+# The top routes signals and clocks on M2 to M7 and keeps M8 and M9 for the
+# supply mesh. Over a lane only M7 is free, because the lane owns M1 to M6.
+set top_min_layer M2
+set top_max_layer M7
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# Slow and fast corners in one session, for repair of setup and hold together
+proc load_stage_corners {database corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib $::liberty($corner) {
+            read_liberty -corner $corner $lib
+        }
+        read_liberty -corner $corner $::lane_views/trc_lane_$corner.lib
+    }
+    read_db $database
+    set_dont_use $::top_dont_use
+}
+
+# Worst setup and hold slack in each corner
+proc report_top_corners {file} {
+    set channel [open $file w]
+    foreach name [sta::scenes] {
+        foreach {side label} {max setup min hold} {
+            set path [lindex [find_timing_paths -path_delay $side -scenes $name -sort_by_slack -group_path_count 1] 0]
+            set slack [expr {$path eq "" ? "none" : [format "%.1f" [get_property $path slack]]}]
+            puts $channel [format "%-6s %-6s %s" $name $label $slack]
+        }
+    }
+    close $channel
+    puts [exec cat $file]
+}
+
+proc report_top_timing {file} {
+    sta::redirect_file_begin $file
+    report_tns -digits 1
+    report_wns -digits 1
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 -format end
+    report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 \
+        -fields {slew cap fanout input_pin} -digits 1
+    report_checks -path_delay min -group_path_count 10 -digits 1 -format end
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    sta::redirect_file_end
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+# The lane's own insertion from its clk_core pin to its registers, as the
+# earliest and latest rising clock tree path of its Liberty view, in ps
+proc lane_internal_latency {corner} {
+    set channel [open $::lane_views/trc_lane_$corner.lib]
+    set text [read $channel]
+    close $channel
+    set latency {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+            error "trc_lane_$corner.lib has no $type on clk_core"
+        }
+        lappend latency $value
+    }
+    return $latency
+}
+
+# Early and late arrival of a rising clock at one pin, in ps, keyed by
+# {clock corner}
+proc rising_arrivals {pin} {
+    set vertex  [lindex [[get_pins $pin] vertices] 0]
+    set found {}
+    foreach side {min max} {
+        dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+            lassign $key clock corner edge
+            if {$edge ne "rise"} continue
+            dict set found [list $clock $corner] $side [expr {$time * 1e12}]
+        }
+    }
+    return $found
+}
+
+# Late arrival of each clock at the top's register clock pins, in ps, keyed
+# by {clock corner}; the lanes are counted apart
+proc register_arrivals {} {
+    sta::worst_slack_cmd max
+    set found {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[[[$pin instance] cell] name] eq "trc_lane"} continue
+        set vertex [lindex [$pin vertices] 0]
+        set edge [::clock_arrival::active_edge $vertex]
+        if {$edge eq ""} continue
+        foreach side {min max} {
+            dict for {key time} [::clock_arrival::edges $vertex $edge $side] {
+                lassign $key clock corner
+                dict lappend found [list $clock $corner $side] [expr {$time * 1e12}]
+            }
+        }
+    }
+    return $found
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Insertion and skew of every clock at the top's registers, and for
+# clk_core the lane pins, the lanes' registers through their Liberty
+# latency, the mismatch between lane pins and the offset of the top's
+# registers from the mean lane sink
+proc report_top_clock {file} {
+    set arrivals [register_arrivals]
+    set channel [open $file w]
+    puts $channel [format "%-14s %-6s %6s %9s %9s %9s %9s %7s" clock corner sinks early_min early_max late_min late_max skew]
+    foreach key [lsort [dict keys $arrivals]] {
+        lassign $key clock corner side
+        if {$side ne "max"} continue
+        set late  [dict get $arrivals [list $clock $corner max]]
+        set early [dict get $arrivals [list $clock $corner min]]
+        puts $channel [format "%-14s %-6s %6d %9.1f %9.1f %9.1f %9.1f %7.1f" $clock $corner [llength $late] \
+            [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] \
+            [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+            [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]]
+    }
+
+    foreach corner [lsort -unique [lmap key [dict keys $arrivals] {lindex $key 1}]] {
+        if {![dict exists $arrivals [list clk_core $corner max]]} continue
+        lassign [lane_internal_latency $corner] lane_min lane_max
+        set lane_mid [expr {($lane_min + $lane_max) / 2}]
+        puts $channel ""
+        puts $channel [format "clk_core %s: lane internal latency %.1f to %.1f ps" $corner $lane_min $lane_max]
+        puts $channel [format "%-10s %9s %9s %11s" lane pin_early pin_late sink_late_max]
+        set pins {}
+        set pin_means {}
+        set latest_sink 0
+        foreach lane [lane_instances] {
+            set pin_arrival [dict get [rising_arrivals [$lane getName]/clk_core] [list clk_core $corner]]
+            set early [dict get $pin_arrival min]
+            set late  [dict get $pin_arrival max]
+            lappend pins $late
+            lappend pin_means [expr {($early + $late) / 2}]
+            set latest_sink [expr {max($latest_sink, $late + $lane_max)}]
+            puts $channel [format "%-10s %9.1f %9.1f %11.1f" [$lane getName] $early $late [expr {$late + $lane_max}]]
+        }
+        set top_late   [dict get $arrivals [list clk_core $corner max]]
+        set top_early  [dict get $arrivals [list clk_core $corner min]]
+        set lane_sink  [expr {[mean $pin_means] + $lane_mid}]
+        set top_mean   [expr {([mean $top_late] + [mean $top_early]) / 2}]
+        puts $channel [format "%-34s %7.1f" "lane pin mismatch" [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
+        puts $channel [format "%-34s %7.1f" "mean lane sink" $lane_sink]
+        puts $channel [format "%-34s %7.1f" "mean top register" $top_mean]
+        puts $channel [format "%-34s %7.1f" "top registers from mean lane sink" [expr {$top_mean - $lane_sink}]]
+        puts $channel [format "%-34s %7.1f" "flat insertion, latest sink" [expr {max($latest_sink, [tcl::mathfunc::max {*}$top_late])}]]
+        puts $channel [format "%-34s %7.1f" "flat skew, late arrivals" \
+            [expr {max($latest_sink, [tcl::mathfunc::max {*}$top_late]) - min([tcl::mathfunc::min {*}$pins] + $lane_min, [tcl::mathfunc::min {*}$top_late])}]]
+    }
+    close $channel
+    puts [exec cat $file]
+}

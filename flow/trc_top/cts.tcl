@@ -1,0 +1,554 @@
+# ============================================================================
+# cts.tcl  Top clock trees, lane trunks, shift phases and repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/trc_top/top.tcl
+
+load_stage_corners $stage_dir/4_2_scan.odb {SS FF}
+read_top_sdc constraints/trc_top_func.sdc
+set_flow_rc
+
+set block      [ord::get_db_block]
+set database   [ord::get_db]
+set dbu        [$block getDbUnitsPerMicron]
+set phases     4
+
+# The trunks use SLVT cells like the lane's tree: a repeater every 100 um
+# keeps the clock slew at the lane pins low, and a small buffer serves as the
+# delay step that balances a branch.
+set repeater_master [$database findMaster BUFx12f[vt_suffix $vt_fast]]
+set delay_master    [$database findMaster BUFx2[vt_suffix $vt_fast]]
+set repeater_step   100.0
+
+# ----------------------------------------------------------------------------
+# Trunk helpers
+# ----------------------------------------------------------------------------
+proc um {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+proc driven_net {inst} {
+    return [[$inst findITerm Y] getNet]
+}
+
+# A clock buffer at x, y (um) on the input net, with a new clock net on its
+# output
+proc clock_buffer {master name x y input_net} {
+    set buffer [odb::dbInst_create $::block $master $name]
+    set net    [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [um $x] [um $y]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Repeaters from the input net along straight legs through the given
+# points, at most one step apart; returns the last repeater
+proc repeater_route {input_net points prefix} {
+    set net   $input_net
+    set index 0
+    lassign [lindex $points 0] x y
+    set last [clock_buffer $::repeater_master ${prefix}_$index $x $y $net]
+    foreach point [lrange $points 1 end] {
+        lassign $point next_x next_y
+        set length [expr {abs($next_x - $x) + abs($next_y - $y)}]
+        set steps  [expr {max(1, int(ceil($length / $::repeater_step)))}]
+        for {set step 1} {$step <= $steps} {incr step} {
+            incr index
+            set fraction [expr {double($step) / $steps}]
+            set last [clock_buffer $::repeater_master ${prefix}_$index \
+                [expr {$x + ($next_x - $x) * $fraction}] [expr {$y + ($next_y - $y) * $fraction}] \
+                [driven_net $last]]
+        }
+        set x $next_x
+        set y $next_y
+    }
+    return $last
+}
+
+# Inserts count delay buffers in series in front of instance pins that
+# share one net
+proc delay_pins {terms count prefix} {
+    set net [[lindex $terms 0] getNet]
+    set box [[lindex $terms 0] getBBox]
+    for {set index 0} {$index < $count} {incr index} {
+        set name   ${prefix}_[incr ::delay_serial]
+        set buffer [clock_buffer $::delay_master $name [expr {[$box xMin] / double($::dbu)}] \
+            [expr {[$box yMin] / double($::dbu)}] $net]
+        set net    [driven_net $buffer]
+    }
+    foreach term $terms {
+        $term disconnect
+        $term connect $net
+    }
+}
+set delay_serial 0
+set delay_steps  {}
+
+proc term_x {term} {
+    return [expr {[[$term getBBox] xCenter] / double($::dbu)}]
+}
+
+proc legalize {} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Clock measurements
+# ----------------------------------------------------------------------------
+# Register clock pins below a net, through buffers and clock gates
+proc clock_sinks {net} {
+    set sinks {}
+    if {$net eq "NULL" || $net eq ""} {
+        return $sinks
+    }
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set inst   [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+            set sinks [concat $sinks [clock_sinks [driven_net_of $inst]]]
+        } elseif {[[$term getMTerm] getName] eq "CLK"} {
+            lappend sinks [$inst getName]
+        }
+    }
+    return $sinks
+}
+
+# The lane's clk_shift pin is no clock pin in its Liberty view, so its
+# arrival is read at the repeater that drives it, a few um away.
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+}
+
+proc driven_net_of {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getNet]
+        }
+    }
+}
+
+# Late rising arrival of a clock at one pin at SS, in ps
+proc late_arrival {pin clock} {
+    sta::worst_slack_cmd max
+    set arrivals [rising_arrivals $pin]
+    if {![dict exists $arrivals [list $clock SS]]} {
+        error "$clock does not reach $pin"
+    }
+    return [dict get $arrivals [list $clock SS] max]
+}
+
+# Mean late arrival at SS of the clock at each group's register clock
+# pins, in ps
+proc group_means {groups clock} {
+    sta::worst_slack_cmd max
+    set member_of {}
+    dict for {name members} $groups {
+        foreach inst $members {
+            dict set member_of $inst $name
+        }
+    }
+    set times {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set inst [[sta::sta_to_db_inst [$pin instance]] getName]
+        if {![dict exists $member_of $inst]} continue
+        set vertex [lindex [$pin vertices] 0]
+        dict for {key time} [::clock_arrival::edges $vertex rise max] {
+            if {$key eq [list $clock SS rise]} {
+                dict lappend times [dict get $member_of $inst] [expr {$time * 1e12}]
+            }
+        }
+    }
+    set means {}
+    dict for {name members} $groups {
+        if {![dict exists $times $name]} {
+            error "no clock arrival at the registers of group $name"
+        }
+        dict set means $name [mean [dict get $times $name]]
+    }
+    return $means
+}
+
+# ----------------------------------------------------------------------------
+# Stagger muxes and lane pins
+# ----------------------------------------------------------------------------
+# Mux P passes clk_core (or clk_link) to register group P outside shift and
+# phase P in shift. The lanes' clock pins come off the net before the tree
+# is built, so the tree builder does not put them on a macro tree of its own.
+# The tree builder may clone a mux that drives many registers. Mux P and
+# its clones form one family, whose inputs move together.
+proc mux_family {kind phase} {
+    set family {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^(clone_\\d+_)?u_${kind}_clock_mux$phase\\.u_select\$" [$inst getName]]} {
+            lappend family $inst
+        }
+    }
+    return $family
+}
+
+proc family_pins {kind phase pin} {
+    return [lmap inst [mux_family $kind $phase] {$inst findITerm $pin}]
+}
+
+set lanes [lane_instances]
+foreach lane $lanes {
+    [$lane findITerm clk_core] disconnect
+}
+
+# The wrappers' clock gates and muxes are kept dont_touch, which also bars
+# the tree from their clock pins, so the mark is lifted until the trees
+# are built.
+set kept {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend kept $inst
+        $inst setDoNotTouch 0
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+# The tree and its root use SLVT cells, estimated on M5, and no non-default
+# rule, since repair_timing on ruled clock nets can stop with ODB-0445.
+set tree_buffers {}
+foreach size {4 8 12f} {
+    lappend tree_buffers BUFx$size[vt_suffix $vt_fast]
+}
+clock_tree_synthesis -root_buf [lindex $tree_buffers end] -buf_list $tree_buffers \
+    -sink_clustering_enable -apply_ndr none
+
+set groups {}
+for {set phase 0} {$phase < $phases} {incr phase} {
+    foreach kind {core link} {
+        set sinks {}
+        foreach mux [mux_family $kind $phase] {
+            set sinks [concat $sinks [clock_sinks [driven_net $mux]]]
+        }
+        dict set groups $kind$phase $sinks
+    }
+    puts "group $phase: [llength [mux_family core $phase]] core and [llength [mux_family link $phase]] link muxes,\
+        [llength [dict get $groups core$phase]] core and [llength [dict get $groups link$phase]] link registers"
+}
+
+# ----------------------------------------------------------------------------
+# Lane trunk of clk_core
+# ----------------------------------------------------------------------------
+# From the port down to the spine, along the spine to its centre, then an
+# H-tree: one branch to the middle of each half, one to each column of
+# lanes. Each column's end buffer drives the facing pair of lane pins.
+proc channel_rows {} {
+    set south 0
+    set north 1e9
+    foreach lane [lane_instances] {
+        set box [$lane getBBox]
+        if {[$box yMin] < [[[ord::get_db_block] getDieArea] yCenter]} {
+            set south [expr {max($south, [$box yMax])}]
+        } else {
+            set north [expr {min($north, [$box yMin])}]
+        }
+    }
+    return [list [expr {$south / double($::dbu)}] [expr {$north / double($::dbu)}]]
+}
+set spine_y [expr {([lindex [channel_rows] 0] + [lindex [channel_rows] 1]) / 2}]
+set centre_x [expr {[[$block getDieArea] xCenter] / double($dbu)}]
+
+set columns {}
+foreach lane $lanes {
+    set number [lane_number $lane]
+    set column [expr {$number < 4 ? $number : 7 - $number}]
+    dict lappend columns $column $lane
+}
+set column_x {}
+dict for {column members} $columns {
+    dict set column_x $column [term_x [[lindex $members 0] findITerm clk_core]]
+}
+
+set core_port  [[$block findBTerm clk_core] getNet]
+set port_x     [expr {[[[$block findBTerm clk_core] getBBox] xCenter] / double($dbu)}]
+set trunk_root [repeater_route $core_port [list [list $port_x $spine_y] [list $centre_x $spine_y]] clock_trunk]
+set trunk_root_net [driven_net $trunk_root]
+foreach {side first second} {west 0 1 east 2 3} {
+    set middle [expr {([dict get $column_x $first] + [dict get $column_x $second]) / 2}]
+    set half   [repeater_route $trunk_root_net [list [list $centre_x $spine_y] [list $middle $spine_y]] clock_trunk_$side]
+    foreach column [list $first $second] {
+        set end [repeater_route [driven_net $half] \
+            [list [list $middle $spine_y] [list [dict get $column_x $column] $spine_y]] clock_trunk_column$column]
+        foreach lane [dict get $columns $column] {
+            [$lane findITerm clk_core] connect [driven_net $end]
+        }
+    }
+}
+legalize
+
+# ----------------------------------------------------------------------------
+# Balance of clk_core and clk_link
+# ----------------------------------------------------------------------------
+# The top's registers are balanced to the mean lane sink, the lane pin's
+# arrival plus the lane's mean internal latency from its Liberty view. Each
+# register group is delayed at its mux input by a chain of small buffers.
+# If a group cannot be made early enough, the lane trunk is delayed first.
+# clk_link reaches only the tap FIFOs' write sides and is left as built.
+set_propagated_clock [all_clocks]
+lassign [lane_internal_latency SS] lane_min lane_max
+set lane_latency [expr {($lane_min + $lane_max) / 2}]
+
+proc lane_pin_mean {pin clock} {
+    set times {}
+    foreach lane [lane_instances] {
+        lappend times [late_arrival [$lane getName]/$pin $clock]
+    }
+    return [mean $times]
+}
+
+# Delay steps in front of each pin until the means of its group reach the
+# target; one step is measured first, then the rest are added at once
+proc balance_groups {pins targets measure} {
+    set before [{*}$measure]
+    dict for {name pin} $pins {
+        if {[dict get $targets $name] - [dict get $before $name] > 0} {
+            delay_pins $pin 1 clock_delay
+        }
+    }
+    legalize
+    set after [{*}$measure]
+    dict for {name pin} $pins {
+        set need [expr {[dict get $targets $name] - [dict get $after $name]}]
+        set step [expr {max(1.0, [dict get $after $name] - [dict get $before $name])}]
+        if {$step > 1.0} {
+            lappend ::delay_steps $step
+        }
+        set count [expr {int(round($need / $step))}]
+        if {$count > 0} {
+            delay_pins $pin $count clock_delay
+        }
+        puts [format "%s: %.1f ps to add, step %.1f ps, %d more buffers" $name $need $step $count]
+    }
+    legalize
+    return [{*}$measure]
+}
+
+proc core_measure {} {
+    return [group_means [dict filter $::groups key core*] clk_core]
+}
+proc link_measure {} {
+    return [group_means [dict filter $::groups key link*] clk_link]
+}
+
+set lane_mean [lane_pin_mean clk_core clk_core]
+set core_means [core_measure]
+set early_need [expr {max(0.0, [tcl::mathfunc::max {*}[dict values $core_means]] - ($lane_mean + $lane_latency))}]
+puts [format "lane pins %.1f ps, lane sinks %.1f ps, groups %s" $lane_mean [expr {$lane_mean + $lane_latency}] $core_means]
+if {$early_need > 0} {
+    foreach term [[driven_net $trunk_root] getITerms] {
+        if {![$term isOutputSignal]} {
+            delay_pins [list $term] [expr {int(ceil($early_need / 15.0))}] clock_lane_delay
+        }
+    }
+    legalize
+    set lane_mean [lane_pin_mean clk_core clk_core]
+}
+
+# The top's trees speed up more than the lane's from SS to FF, so the
+# registers are set 25 ps after the lane sink at SS. That leaves both
+# corners inside the 30 ps share.
+set top_bias    25.0
+set core_pins {}
+set core_targets {}
+for {set phase 0} {$phase < $phases} {incr phase} {
+    dict set core_pins core$phase [family_pins core $phase A1]
+    dict set core_targets core$phase [expr {$lane_mean + $lane_latency + $top_bias}]
+}
+set core_means [balance_groups $core_pins $core_targets core_measure]
+
+# The link groups share one tree root and meet no lane, so the tree
+# builder's own balance between them stands.
+set link_means [link_measure]
+
+set lane_mean [lane_pin_mean clk_core clk_core]
+puts [format "balanced: lane sinks %.1f ps, core groups %s, link groups %s" \
+    [expr {$lane_mean + $lane_latency}] $core_means $link_means]
+
+# Depth of each group below its mux input, for the shift phases
+set depth {}
+for {set phase 0} {$phase < $phases} {incr phase} {
+    foreach kind {core link} clock {clk_core clk_link} {
+        set input [late_arrival u_${kind}_clock_mux$phase.u_select/A1 $clock]
+        set means [expr {$kind eq "core" ? $core_means : $link_means}]
+        dict set depth $kind$phase [expr {[dict get $means $kind$phase] - $input}]
+    }
+}
+puts "group depth below the mux: $depth"
+
+# ----------------------------------------------------------------------------
+# scan_clk
+# ----------------------------------------------------------------------------
+# The stagger counter and the scan_en synchronizer stand at the spine's
+# centre, so one buffer where the port's wire reaches the spine drives them.
+set scan_port [[$block findBTerm scan_clk] getNet]
+set scan_x    [expr {[[[$block findBTerm scan_clk] getBBox] xCenter] / double($dbu)}]
+set scan_loads [$scan_port getITerms]
+set scan_root [clock_buffer $repeater_master scan_clock_root $scan_x $spine_y $scan_port]
+foreach term $scan_loads {
+    $term disconnect
+    $term connect [driven_net $scan_root]
+}
+
+# ----------------------------------------------------------------------------
+# Shift phases
+# ----------------------------------------------------------------------------
+# Phase P leaves its gate at the centre for lanes P and P+4, which stand in
+# different columns and rows, and for the core and link muxes of group P.
+# A probe clock on each phase root times the branches while the functional
+# constraints are loaded. Each mux input is delayed so that group P meets
+# the lanes' mean sink, as in the functional tree.
+set phase_roots {}
+for {set phase 0} {$phase < $phases} {incr phase} {
+    set gate     [$block findInst u_shift_stagger.u_phase_gate$phase.u_gate]
+    set gate_net [driven_net_of $gate]
+    set branches {}
+    foreach term [$gate_net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set inst [$term getInst]
+        if {[[$inst getMaster] getName] eq "trc_lane"} {
+            dict lappend branches [$inst getName] $term
+        } elseif {[regexp {u_(core|link)_clock_mux\d\.u_select$} [$inst getName] -> kind]} {
+            dict lappend branches ${kind}_mux $term
+        } else {
+            error "phase $phase drives [$inst getName], which is neither a lane nor a stagger mux"
+        }
+    }
+    set gate_box [$gate getBBox]
+    set gate_x   [expr {([$gate_box xMin] + [$gate_box xMax]) / 2.0 / $dbu}]
+    set gate_y   [expr {([$gate_box yMin] + [$gate_box yMax]) / 2.0 / $dbu}]
+    set root [clock_buffer $repeater_master shift_phase${phase}_root $gate_x $gate_y $gate_net]
+    dict set phase_roots $phase $root
+    dict for {name terms} $branches {
+        set x   [term_x [lindex $terms 0]]
+        set end [repeater_route [driven_net $root] [list [list $gate_x $spine_y] [list $x $spine_y]] \
+            shift_phase${phase}_$name]
+        foreach term $terms {
+            $term disconnect
+            $term connect [driven_net $end]
+        }
+    }
+}
+legalize
+
+# The phase gates are held closed in the functional constraints, which
+# would stop a probe at the gate's constant output, so each root is taken
+# off its gate while the probes run.
+for {set phase 0} {$phase < $phases} {incr phase} {
+    set root [dict get $phase_roots $phase]
+    [$root findITerm A] disconnect
+    create_clock -name phase_probe$phase -period 8000 [get_pins [$root getName]/A]
+}
+set_propagated_clock [all_clocks]
+
+proc shift_measure {phase} {
+    set clock phase_probe$phase
+    set lanes {}
+    foreach lane [lane_instances] {
+        if {[lane_number $lane] % $::phases == $phase} {
+            set driver [driver_of [[$lane findITerm clk_shift] getNet]]
+            lappend lanes [late_arrival [$driver getName]/Y $clock]
+        }
+    }
+    set inputs {}
+    foreach kind {core link} {
+        dict set inputs $kind$phase [late_arrival u_${kind}_clock_mux$phase.u_select/B1 $clock]
+    }
+    return [list [mean $lanes] $inputs]
+}
+
+set delay_step [mean $delay_steps]
+puts [format "delay step %.1f ps" $delay_step]
+# Where a group's branch is already later than the lanes' sinks, the lane
+# branches of the phase are delayed first, then each group to the lanes.
+for {set phase 0} {$phase < $phases} {incr phase} {
+    lassign [shift_measure $phase] lane_arrival inputs
+    set groups_late {}
+    foreach kind {core link} {
+        lappend groups_late [expr {[dict get $inputs $kind$phase] + [dict get $depth $kind$phase]}]
+    }
+    set lane_extra [expr {max(0.0, [tcl::mathfunc::max {*}$groups_late] - $lane_arrival - $lane_latency)}]
+    set lane_count [expr {int(round($lane_extra / $delay_step))}]
+    if {$lane_count > 0} {
+        foreach lane [lane_instances] {
+            if {[lane_number $lane] % $phases == $phase} {
+                delay_pins [list [$lane findITerm clk_shift]] $lane_count shift_lane_delay
+            }
+        }
+    }
+    set target [expr {$lane_arrival + $lane_latency + $lane_count * $delay_step}]
+    foreach kind {core link} late $groups_late {
+        set count [expr {int(round(($target - $late) / $delay_step))}]
+        if {$count > 0} {
+            delay_pins [family_pins $kind $phase B1] $count shift_delay
+        }
+        puts [format "phase %d %s: lane sinks %.1f ps, group %.1f ps, %d lane and %d group buffers" \
+            $phase $kind [expr {$lane_arrival + $lane_latency}] $late $lane_count [expr {max($count, 0)}]]
+    }
+}
+legalize
+for {set phase 0} {$phase < $phases} {incr phase} {
+    lassign [shift_measure $phase] lane_arrival inputs
+    foreach kind {core link} {
+        puts [format "phase %d %s: lane sinks %.1f ps, group %.1f ps" $phase $kind \
+            [expr {$lane_arrival + $lane_latency}] [expr {[dict get $inputs $kind$phase] + [dict get $depth $kind$phase]}]]
+    }
+}
+for {set phase 0} {$phase < $phases} {incr phase} {
+    delete_clock [get_clocks phase_probe$phase]
+    set gate [$block findInst u_shift_stagger.u_phase_gate$phase.u_gate]
+    [[dict get $phase_roots $phase] findITerm A] connect [driven_net_of $gate]
+}
+
+estimate_parasitics -placement
+repair_clock_nets
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Port budgets on the built tree
+# ----------------------------------------------------------------------------
+# The SDC read again places every port budget against the mean arrival of
+# the clock at the registers.
+set clock_tree_built 1
+read_top_sdc constraints/trc_top_func.sdc
+estimate_parasitics -placement
+
+report_top_clock $report_dir/cts_clock.txt
+report_top_corners $report_dir/cts_built_corners.txt
+
+# ----------------------------------------------------------------------------
+# Timing repair at SS and FF
+# ----------------------------------------------------------------------------
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 8
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_top_figures $report_dir/cts_figures.txt
+report_top_timing $report_dir/cts_timing.txt
+report_top_corners $report_dir/cts_corners.txt
+report_top_clock $report_dir/cts_clock_repaired.txt
+
+write_db $stage_dir/5_cts.odb

@@ -1,0 +1,48 @@
+# ============================================================================
+# final.tcl  Top fill, final views and extracted timing
+# ============================================================================
+
+source $::env(FLOW_DIR)/trc_top/top.tcl
+
+load_stage_corners $stage_dir/6_3_eco.odb {SS FF}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fillers only: they carry nothing but the M1 rails, so they cannot
+# break spacing to the routed wires as decap cells can. Each gap takes the
+# flavor of its neighbors' implant.
+set fillers {}
+foreach vt $vt_flavors {
+    lappend fillers FILLER[vt_suffix $vt] FILLERxp5[vt_suffix $vt]
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The database and DEF are written before extraction, which drops the
+# router's patches from the database.
+write_db      $stage_dir/6_final.odb
+write_def     $stage_dir/6_final.def
+write_verilog -remove_cells $fillers $stage_dir/6_final.v
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+# The kit has one set of extraction rules, which serves both corners.
+set clock_tree_built 1
+read_top_sdc constraints/trc_top_func.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/6_final.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $stage_dir/6_final.spef
+}
+
+report_top_figures $report_dir/final.txt
+report_top_timing $report_dir/final_timing.txt
+report_top_corners $report_dir/final_corners.txt
+report_top_clock $report_dir/final_clock.txt

@@ -1,0 +1,23 @@
+# ============================================================================
+# route_probe.tcl  Short global route of a top database for congestion
+# ============================================================================
+
+source $::env(FLOW_DIR)/trc_top/top.tcl
+
+# Two congestion iterations show where the router overflows within minutes,
+# where the full stage takes most of an hour
+load_stage $::env(PROBE_DB) SS
+set_routing_layers -signal $top_min_layer-$top_max_layer -clock $top_min_layer-$top_max_layer
+set_global_routing_layer_adjustment $top_min_layer-$top_max_layer 0.25
+
+set lanes [open $report_dir/route_probe_lanes.txt w]
+foreach lane [lane_instances] {
+    set box [$lane getBBox]
+    puts $lanes [format "%s %.3f %.3f %.3f %.3f" [$lane getName] \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+close $lanes
+
+global_route -congestion_iterations 2 -allow_congestion -verbose \
+    -congestion_report_file $report_dir/route_probe_congestion.rpt
