@@ -233,6 +233,12 @@ for {set chain 0} {$chain < $top_chains} {incr chain} {
 puts $channel "#"
 puts $channel "# Lockup latches: none."
 puts $channel "#"
+puts $channel "# Flops left out of the chains: the reset synchronizers, the scan_en"
+puts $channel "# synchronizer and the stagger control."
+foreach name [lsort $excluded] {
+    puts $channel "# excluded $name"
+}
+puts $channel "#"
 puts $channel [format "# %-6s %-6s %-10s %-10s %s" phase lanes lane_flops top_flops share_pct]
 for {set phase 0} {$phase < $phases} {incr phase} {
     puts $channel [format "# %-6d %-6s %-10d %-10d %.1f" $phase "$phase,[expr {$phase + 4}]" \
