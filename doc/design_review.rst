@@ -14,8 +14,9 @@ it and who were given only the requirements and the plan. They worked concrete
 cases through it step by step, recomputed its budgets and reported only faults
 that they could show with a failing case. The plan was fixed, and the fixed
 plan was reviewed again in the same way, which gave rows S1 to S6. Rows N1 to
-N5 are faults found in the specification itself while it was extended, each
-shown with its failing case in the same way.
+N5 are faults found in the specification itself while it was extended, and
+N6 and N7 faults that the bench and the shift simulation found in the
+design, each shown with its failing case in the same way.
 
 A fault is rated high when it gives wrong records, loses data, hangs the block
 or misses an exit criterion, medium when a budget or target fails without
@@ -262,3 +263,46 @@ scripts.
      - Flags are cleared only after last use and by restart. A right item that
        finds its entry full waits in a park register.
      - ``+test=halo`` and ``+test=backpressure``, seeds 1 to 6
+   * - N7
+     - When the tester lowers ``scan_en``, every flop's scan enable falls at
+       once, but the phase gates close only after the ``scan_en``
+       synchronizer and the next group boundary, so at least two phase
+       pulses arrive with the scan enable low. In the gate-level shift
+       simulation of the scanned top, lanes 2, 3, 6 and 7 took functional
+       data at those pulses, 12,326 of 40,117 flops held a wrong bit before
+       the capture, and the step of section 11.5 that lowers ``scan_en``
+       does not cover it.
+     - high
+     - Open. The flops' scan enables and the clock gates' test enables are
+       to follow a signal that rises with ``scan_en`` and falls only with
+       ``shift_select``, made in ``trc_shift_stagger``, so that the last
+       pulses still shift. Section 11.5 is to state the extra shifts.
+     - Shift simulation of the top (``scripts/shift_sim.sh top``), which
+       fails on it
+
+3 State of the runs
+===================
+
+The runs named in the table above stand as follows. A run that is not
+listed here is a bench run that passes in every ``signoff run`` of both
+levels.
+
+======== ==================================================================
+id       state
+======== ==================================================================
+R6, N3   The shift simulation with a capture between two loads passes on
+         the signed-off lane. On the scanned top it runs, and fails on N7.
+R7       The four-state simulation passes. The phase order is checked by
+         the shift simulation, 0, 2, 4 and 6 ns apart with phase 0 first.
+R11, S5  The own IR runs of both workloads exist for lane, top and flat, on
+         the placed top with activity from netlist simulation. The top is
+         not routed, so the flat run rests on the placed top's grid.
+R12      The lane's global route has no overflow and the lane passes
+         sign-off.
+R13      Not met at the top's first tree. The trunk meets its share, but
+         flat insertion reaches 644.5 ps against 595 ps, because the trees
+         below the top's stagger muxes spread its registers over 126 ps.
+R15, N2  Open. The top's global route overflows, nearly all of it inside
+         the lanes, and the spine itself shows few overflowing cells.
+N7       Open, see above.
+======== ==================================================================
