@@ -25,4 +25,9 @@ top, provisional lane   0174321 placement, failed +13.2    0          \      \  
 top, lane placed views  8893e60 placement         -2,409   -2,250,841 \      \        \     4,476         top_place_trial
 top, lane tree views    10930f9 placement         -44.9    -621.9     \      \        \     4,297         top_place_trial
 top IR, lane tree views 10930f9 placement         \        \          \      \        \     \             top_ir
+lane second build       fef7a99 GDS, ECO          +0.5     0          +6.9   0        0     4,699         lane_eco
+lane sign-off           fef7a99 SIGNOFF PASS      +0.5     0          +8.0   0        0     4,699         lane_signoff
+top, first lane views   e957e21 clock tree, GRT   -134.1   \          +2.6   144,529  \     5,536         top_backend_trial
+top, signed-off lane    e957e21 GRT probe         \        \          \      61,911   \     \             top_backend_trial
+IR, both workloads      fafef06 lane, top, flat   \        \          \      \        \     \             ir_workloads
 ======================= ======= ================= ======== ========== ====== ======== ===== ============= ====================

@@ -11,49 +11,53 @@ exchange between neighbor lanes, the defect merge and the staggered shift
 clocks. It is built in ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, with
 the project's own Yosys and OpenROAD Tcl flow.
 
-![trc_top after placement](doc/pictures/trc_top_placed.png)
+![trc_lane routed](doc/pictures/trc_lane_final.png)
 
-The top after placement (run record `top_place_trial`): lanes 0 to 3 in the
-south row and 7 to 4 in the mirrored north row, with the top's cells in the
-spine and the channels, all at most 12 um wide. The lane after placement is in
-`doc/pictures/trc_lane_placed.png` and the top's IR map in
-`doc/pictures/trc_top_ir_placed.png`.
+The signed-off lane, metals of its GDS (run record `lane_signoff`): the two
+line buffers at the short ends, the kernel bank and forward-model store at
+the south edge and the pins on the north edge. The top after placement is in
+`doc/pictures/trc_top_placed.png`, the top's global-route overflow in
+`doc/pictures/trc_top_congestion.png` and the IR maps of both workloads in
+`doc/pictures/ir_*.png`.
 
 ## Status
 
-**Not signed off.** The design stands at the trial netlist: full RTL and
-testbench, constraints for all three modes, both levels placed on the designed
-floorplan, and the lane taken through scan insertion, clock tree and routing to
-a GDS that passes sign-off's DRC and LVS. The top's scan, clock tree and
-routing, the hand-off views and a full `signoff run` are not done, so no
-SIGNOFF PASS exists at any level, and RTL freeze has not been declared.
+**The lane is signed off; the block is not.** `signoff run
+signoff/trc_lane.toml` gives SIGNOFF PASS on the lane built from commit
+fef7a99 (28 checks passed, 6 not applicable; record `lane_signoff`). The
+top has its scan chains and clock trees but does not route: its global
+route overflows inside the lanes (record `top_backend_trial`), so it has no
+routed database, no GDS, no hand-off views and no passing `signoff run`. A
+full top run (on the scripts of commit e957e21) fails, since every layout
+and timing check finds no final database. The gate-level shift simulation found a design
+fault, review finding N7: the shift phases pulse twice after `scan_en` has
+fallen. It needs an RTL change, so RTL freeze is not declared.
 
-The figures below come from commit 10930f9 unless a row names another. Each
-names its run: a bench run (`+test=NAME`), a `signoff run` with `--only`, or a
-record in `runs/`.
+The figures come from commit fef7a99 for the lane and e957e21 for the top,
+unless a row names another. Each names its run: a bench run (`+test=NAME`), a `signoff
+run`, a record in `runs/`, or one of the project's own checks.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| lane throughput | at least 353 Mpixel/s (530 planned) | 529.5 Mpixel/s, lowest lane | `+test=workload` | met |
+| lane throughput | at least 353 Mpixel/s (530 planned) | 529.5 Mpixel/s, lowest lane | `+test=workload` in `lane_signoff` | met |
 | solver issue rate | at least 1,050 MHz | 1,059 MHz (529.5 x 24 / 12) | `+test=workload` | met |
-| bench | every run passes | 10 of 10 runs pass, 9 of them also from a random start | `signoff run --only bench` (CI) | met |
-| mutants | 26 of 30, 14 of 20 in control | top 30 and 18, lane 29 and 18 | `signoff run --only mutants` (CI) | met |
-| coverage | 90% of lines and branches | top 99.7% and 99.7%, lane 99.6% and 99.6% | `signoff run --only coverage` | met |
+| bench | every run passes | every run passes at both levels | `signoff run` bench (`lane_signoff`, top run of e957e21) | met |
+| mutants | 26 of 30, 14 of 20 in control | lane passes, 3 survivors listed in `lane_signoff` | `lane_signoff` | met, survivors open |
+| coverage | 90% of lines and branches | lane 99.63% and 99.55%, top 99.72% and 99.66% | `signoff run --only coverage` (CI) | met |
 | four-state reset | no unknown control output | none unknown; the case without reset is seen to fail | `scripts/four_state.sh` (CI) | met |
-| lane cells | about 25,000 | 27,938 after synthesis, 31,788 placed | `lane_place_repair` | noted |
-| top cells | about 16,000 | 24,840 after synthesis, 27,409 placed | `top_place_trial` | noted |
-| placed setup, SS func, scan flops | WNS no worse than -47 ps | lane -4.3 ps placed, -30.3 ps after scan and clock tree; top -44.9 ps | `lane_place_repair`, `lane_cts`, `top_place_trial` | met |
-| setup and hold, routed, all modes, SS and FF | no negative slack | lane below; top not run | | open |
-| lane insertion delay and skew | 255 ps and 50 ps (595 ps and 100 ps flat) | 315.6 ps and 50.3 ps at SS after the lane's clock tree; flat not run | `lane_cts` | open |
-| halo latency | at most 5 cycles | 4 cycles by structure, asserted in the RTL | every bench run | met |
-| SLVT share | at most 28% | lane 7.0% after the clock tree, top 0% | `lane_cts`, `top_place_trial` | met |
+| lane sign-off | SIGNOFF PASS | PASS: setup +0.5 ps, hold +8.0 ps, DRC and LVS clean, 32.92 mW | `lane_signoff` (build of fef7a99) | met |
+| lane static IR | 0.4% at the workload's power | 0.243% VDD, 0.277% VSS | `lane_signoff` | met |
+| lane insertion and skew shares | 255 ps (268 ps derated), 50 ps | 301.1 ps derated late at SS, skew 33.5 ps | `lane_eco` | insertion share missed, skew met |
+| top trunk | 280 ps (294 ps derated), lanes within 20 ps | 284.2 to 285.2 ps, 1.1 ps apart | `top_backend_trial` | met |
+| flat insertion and skew | 595 ps and 100 ps | 644.5 ps and 143.3 ps at SS after the top's first tree | `top_backend_trial` | open |
+| top routing | no overflow | 61,911 after two congestion iterations | `top_backend_trial` | open |
+| top sign-off, flat timing | SIGNOFF PASS, no negative slack | not possible without a routed top | | open |
+| scan chains | at most 300 flops, within 10%, no phase over 30% | 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `scripts/check_chains.py` (lane passes; top fails only on its map's missing exclusions, now written by the scan stage) | met on the lane, top to rerun |
+| shift simulation | every chain shifts, capture between loads | lane: PASS; top: fails on finding N7 | `scripts/shift_sim.sh` | open |
+| SLVT share | at most 28% | lane 11.0% (ECO stage), top 0.4% after its tree | `lane_eco`, `top_backend_trial` | met |
+| static IR per rail, both workloads | lane 0.5%, top 2.5%, flat 3% at 1.25 times power | lane 0.403% dense, 0.100% shift; top 1.715% dense; flat 1.537% dense, 0.748% shift | `ir_workloads` (top and flat on the placed top) | met, top and flat to rerun when routed |
 | lane starting utilization | 53% | 52.9% | floorplan check (CI) | met |
 | top channels | at most 12 um | 11.84 to 11.91 um, spine 11.88 um | floorplan check (CI) | met |
-| scan chains | at most 300 flops, within 10%, no phase over 30% | lane chains stitched, 247 flops at most; top chains not stitched; 242 to 247 planned, phases 24.8% to 25.2% | `lane_cts`, floorplan check | open |
-| static IR per rail, both workloads | 3% (top 2.5%, lane 0.5%) | top mesh at the lane pins 1.87% VDD and 1.75% VSS at 1.25 times an estimated dense-pattern power; worst cells 3.90%; shift and flat runs not run | `top_ir` | open |
-| DRC, LVS | clean | lane GDS: DRC and LVS pass (`signoff run --only decks`); top not run | `lane_route_trial` | open |
-| lane routing and sign-off timing | no overflow, no violation, no negative slack | 0 overflow, 0 router violations; setup +5.6 ps, hold -0.8 ps at FF; 9 ports without a buffer | `lane_route_trial` (commit e0663fe) | open |
-| lane static IR | 0.4% (the lane's share at the workload's power) | 0.50% VDD, 0.48% VSS from sign-off's own power (32.8 mW) | `lane_route_trial` (commit e0663fe) | open |
 
 ## Layout
 
@@ -82,39 +86,55 @@ database and reruns only when the content of its inputs changes.
 
 | command | result |
 |---|---|
-| `make lane-place` | lane synthesis, floorplan, power grid and placement |
-| `make lane-cts lane-abstract` | lane scan insertion, clock tree, abstract LEF and SS, TT and FF timing views |
-| `make lane-route lane-final` | lane global and detailed routing, fill and GDS (trial) |
-| `make top-place top-ir` | top synthesis, floorplan, power grid, placement and the static IR run |
-| `make pictures` | the layout picture above |
+| `make lane-final lane-abstract` | lane synthesis through placement, scan, clock tree, global and detailed routing, the ECO stage, fill and GDS, then its abstract and SS, TT and FF timing views |
+| `make lane-handoff` | the lane's GDS, LEF, Liberty, netlist, SPEF and resolved SDC of each mode in `build/handoff/trc_lane` |
+| `make top-cts` | top synthesis, floorplan, power grid, placement, scan and clock trees |
+| `make top-final top-handoff` | the top's global and detailed routing, ECO, fill, merged GDS and hand-off views (stops at global routing today) |
+| `make ir-lane ir-top ir-flat` | static IR of both workloads at each level, with maps |
+| `make flat-timing clock-insertion slvt-share` | the project's own flat timing, flat insertion and skew, and SLVT share checks |
+| `make check-chains-lane check-chains-top shift-sim-lane shift-sim-top` | the chain map check and the gate-level shift simulation |
+| `make signoff` | every level built to GDS and its views, `signoff run` on the lane and then the top, and every own check (use `make -k`) |
+| `make pictures` | the layout pictures |
 | `.ci/run` | the landing checks (the test command) |
 
-`.ci/run` runs `signoff run --only lock,design,bench,mutants` on both levels, the
-lane's flow through global placement with its checks, `signoff run --early` on
-both levels, the four-state check and the floorplan and scan check. It ends
-with a line `N passed, N failed`.
+`.ci/run` runs `signoff run --only lock,design,bench,coverage,mutants` on both
+levels, the lane's flow through global placement with its checks, `signoff
+run --early` on both levels, the four-state check and the floorplan and scan
+check. It ends with a line `N passed, N failed`.
+
+Each own check fails when it cannot run, and `tests/faults/*.sh` shows each
+failing on a bad input. The signoff command is the project's sign-off and is
+neither wrapped nor repeated by these checks.
 
 ## Open items
 
 Every miss of a check that runs stands in `signoff/pending` with its figure.
-Beyond those, the following are not built or not run yet:
+Beyond those, the following are open:
 
-- the top's scan stitching, clock tree and routing, and the lane's routing and
-  GDS as a finished stage (the lane routes clean and passes DRC and LVS, but
-  misses hold by 0.8 ps at FF, leaves 9 ports unbuffered and shows 0.50% IR);
+- the top's global route, which overflows inside the lanes (61,911 after two
+  congestion iterations); its detailed route, ECO, final database, merged
+  GDS, hand-off views and a passing `signoff run` follow from it;
+- review finding N7: the shift phases pulse twice after `scan_en` falls, so
+  part of a loaded pattern is lost before the capture. The fix is an RTL
+  change in `trc_shift_stagger` and the top's scan enables, after which RTL
+  freeze is to be declared;
+- flat insertion and skew at the top's first tree, 644.5 ps and 143.3 ps
+  against 595 ps and 100 ps, from the spread of the trees below the top's
+  stagger muxes;
+- the lane's insertion share, 301.1 ps derated against 268 ps, from the tree
+  builder's latency balancing ahead of the ungated branches;
+- flat timing across the hierarchy, which needs the top's SPEF, and the
+  top's shift simulation, whose harness does not yet read and set the top's
+  own flops correctly;
+- the three mutants that survive the lane's run (kernel part 3 bit 12 stuck
+  at 0, `target_valid` stuck at 1 in the lane input's slot condition, and the
+  reset term of the defect packer's clear) and two at the top, which need
+  better bench tests;
 - a proof or bench assertion for the flow constraints' multicycle on
-  `scan_en`, which rests only on its written reason (the enable changes while
-  the clocks are parked);
-- the lane's insertion delay (315.6 ps against its 255 ps share) and skew
-  (50.3 ps against 50 ps) after its first clock tree;
-- the hand-off views, flat timing across the hierarchy, the flat insertion and
-  skew script, the SLVT share script, the chain and phase map of the top, and
-  the shift simulation through every chain;
-- the IR runs of the shift workload and the flat runs of both workloads, and
-  power from simulated activity (the IR figures rest on estimated power);
-- `make signoff` and a full `signoff run` at either level;
-- the top's global route, which must show the spine free of overflow (review
-  finding N2).
+  `scan_en`, which rests only on its written reason;
+- the top and flat IR runs on the routed top, and IR from windowed activity
+  at full pixel rate;
+- SOLVER_MACS = 8 is not built; the lane is sized at 12.
 
 The fakeram models are abstract and characterized only at a typical corner,
 so every figure that rests on them is an estimate.
