@@ -134,6 +134,10 @@ Beyond those, the following are open:
   `scan_en`, which rests only on its written reason;
 - the top and flat IR runs on the routed top, and IR from windowed activity
   at full pixel rate;
+- the lane's scan stage keeps its own copies of the procedures that
+  `flow/scan_common.tcl` now shares, and the two levels' stream, final and
+  ECO scripts repeat each other in part; merging them reruns the signed-off
+  lane from its scan stage, so it waits for the next lane build;
 - SOLVER_MACS = 8 is not built; the lane is sized at 12.
 
 The fakeram models are abstract and characterized only at a typical corner,
