@@ -30,4 +30,5 @@ lane sign-off           fef7a99 SIGNOFF PASS      +0.5     0          +8.0   0  
 top, first lane views   e957e21 clock tree, GRT   -134.1   \          +2.6   144,529  \     5,536         top_backend_trial
 top, signed-off lane    e957e21 GRT probe         \        \          \      61,911   \     \             top_backend_trial
 IR, both workloads      fafef06 lane, top, flat   \        \          \      \        \     \             ir_workloads
+top sign-off, unrouted  e957e21 SIGNOFF FAIL      \        \          \      \        \     \             top_signoff_trial
 ======================= ======= ================= ======== ========== ====== ======== ===== ============= ====================
