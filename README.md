@@ -29,7 +29,7 @@ top has its scan chains and clock trees but does not route: its global
 route overflows inside the lanes (record `top_backend_trial`), so it has no
 routed database, no GDS, no hand-off views and no passing `signoff run`. A
 full top run (on the scripts of commit e957e21) fails, since every layout
-and timing check finds no final database. The gate-level shift simulation found a design
+and timing check finds no final database (record `top_signoff_trial`). The gate-level shift simulation found a design
 fault, review finding N7: the shift phases pulse twice after `scan_en` has
 fallen. It needs an RTL change, so RTL freeze is not declared.
 
