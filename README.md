@@ -24,14 +24,15 @@ the south edge and the pins on the north edge. The top after placement is in
 
 **The lane is signed off; the block is not.** `signoff run
 signoff/trc_lane.toml` gives SIGNOFF PASS on the lane built from commit
-fef7a99 (28 checks passed, 6 not applicable; record `lane_signoff`). The
-top has its scan chains and clock trees but does not route: its global
-route overflows inside the lanes (record `top_backend_trial`), so it has no
-routed database, no GDS, no hand-off views and no passing `signoff run`. A
-full top run (on the scripts of commit e957e21) fails, since every layout
-and timing check finds no final database (record `top_signoff_trial`). The gate-level shift simulation found a design
-fault, review finding N7: the shift phases pulse twice after `scan_en` has
-fallen. It needs an RTL change, so RTL freeze is not declared.
+fef7a99 (28 checks passed, 6 not applicable; record `lane_signoff`). The top
+has its scan chains and clock trees but does not route: its global route
+overflows inside the lanes (record `top_backend_trial`), so it has no routed
+database, no GDS, no hand-off views and no passing `signoff run`. A full top
+run (on the scripts of commit e957e21) fails, since every layout and timing
+check finds no final database (record `top_signoff_trial`). The gate-level
+shift simulation found a design fault, review finding N7: the shift phases
+pulse twice after `scan_en` has fallen. It needs an RTL change, so RTL freeze
+is not declared.
 
 The figures come from commit fef7a99 for the lane and e957e21 for the top,
 unless a row names another. Each names its run: a bench run (`+test=NAME`), a `signoff
