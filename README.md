@@ -35,8 +35,8 @@ pulse twice after `scan_en` has fallen. It needs an RTL change, so RTL freeze
 is not declared.
 
 The figures come from commit fef7a99 for the lane and e957e21 for the top,
-unless a row names another. Each names its run: a bench run (`+test=NAME`), a `signoff
-run`, a record in `runs/`, or one of the project's own checks.
+unless a row names another. Each names its run: a bench run (`+test=NAME`),
+a `signoff run`, a record in `runs/`, or one of the project's own checks.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
