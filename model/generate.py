@@ -94,6 +94,11 @@ KERNEL_BANK = [kernel_word(b % 8) for b in range(64)]
 FORWARD_STORE = [forward_word(a) for a in range(256)]
 KERNEL_BINS = 8
 
+# Every bit of the kernel word inverted, so that the two words together set
+# and clear each bit of the holding register and the coefficient registers
+COMPLEMENT_BIN = 9
+COMPLEMENT_KERNEL = KERNEL_BANK[TRUE_FOCUS_BIN] ^ ((1 << 256) - 1)
+
 
 # ----------------------------------------------------------------------------
 # Pixel and coverage library
@@ -214,6 +219,9 @@ OP_FRAME = 0x10
 OP_TAP_ERROR = 0x20
 OP_RESET = 0x21
 OP_TAP_PAUSE = 0x22
+OP_TAP_DEPTH = 0x23
+OP_TAP_ORDER = 0x24
+OP_DEFECT_TRICKLE = 0x25
 OP_PAUSE = 0x30
 OP_WAIT_FRAME = 0x31
 OP_END = 0xFF
@@ -225,6 +233,11 @@ RESET_CORE = 1
 RESET_LINK = 2
 RESET_BOTH = 3
 RESET_OFFSETS = 3
+
+# Records left when the trickle starts, above the nine that a lane holds and
+# the five of the merge path, and core cycles between two records taken
+TRICKLE_REMAINING = 24
+TRICKLE_PERIOD = 200
 
 
 class Program:
@@ -280,6 +293,24 @@ class Program:
         """Hold the tap of lane idle for that many link cycles before that pixel."""
         payload = frame | lane << 16 | row << 24 | column << 40 | cycles << 56
         self.operations.append((OP_TAP_PAUSE, payload))
+
+    def tap_depth(self):
+        """Note how many pixels each tap holds while its lane waits for FRAME_START."""
+        self.operations.append((OP_TAP_DEPTH, 0))
+
+    def tap_order(self, frame, lane, row, column, watched, watched_row, watched_column):
+        """When the tap of lane hands over that pixel, the lane watched must already
+        have accepted its pixel (watched_row, watched_column)."""
+        payload = (frame | lane << 16 | row << 24 | column << 40 | watched << 56
+                   | watched_row << 64 | watched_column << 80)
+        self.operations.append((OP_TAP_ORDER, payload))
+
+    def defect_trickle(self, frame, lane, remaining, period):
+        """Once that many records of the lane's frame are left, take one record per
+        period, and check that the lane then accepts row 0 of the next frame with
+        its record FIFO full."""
+        payload = frame | lane << 16 | remaining << 24 | period << 40
+        self.operations.append((OP_DEFECT_TRICKLE, payload))
 
     def reset(self, frame, lane, row, column, delay, kind, length_ps=20000):
         """Reset when the tap of lane handshakes that pixel, delay core cycles later."""
@@ -461,14 +492,28 @@ def run_memory(library):
                                  (1, 0): [inside_writes(0xFF)]})
     last = program.frame(11, 2)
 
-    # a forward-model word between the parts of a kernel word
+    # Register writes and forward-model words between the parts of a kernel
+    # word, and a register write between the parts of a forward-model word.
+    # Their addresses end in the part numbers 0 to 6 of the word that they
+    # interrupt, so a part that takes another store's entry shows.
     program.wait_frame(last)
     program.pause(50)
     for part in range(7):
         program.config(0xFF, 0x400 | TRUE_FOCUS_BIN << 3 | part, (altered_kernel >> (32 * part)) & 0xFFFFFFFF)
-    program.forward(0xFF, 0, FORWARD_STORE[0])
+        if part == 2:
+            program.registers()
+    for address in (1, 2, 3):
+        program.forward(0xFF, address, FORWARD_STORE[address])
     program.config(0xFF, 0x400 | TRUE_FOCUS_BIN << 3 | 7, (altered_kernel >> (32 * 7)) & 0xFFFFFFFF)
+    program.config(0xFF, 0x800, FORWARD_STORE[0] & 0xFFFFFFFF)
+    program.config(0xFF, model.ADDRESS_FOCUS_BIN, TRUE_FOCUS_BIN)
+    program.config(0xFF, 0x801, FORWARD_STORE[0] >> 32)
     program.frame(14, 2)
+
+    # row 0 solved with the true kernel and row 1 with its complement
+    program.kernel(0xFF, COMPLEMENT_BIN, COMPLEMENT_KERNEL)
+    program.frame(8, 2, preamble=full_preamble(),
+                  inserts={(1, 0): [lambda p: p.config(0xFF, model.ADDRESS_FOCUS_BIN, COMPLEMENT_BIN)]})
     return program
 
 
@@ -537,7 +582,7 @@ def run_reset_both(library):
 def run_backpressure(library):
     program = Program(library)
     prologue(program)
-    program.frame(2, 3)
+    program.frame(2, 3, preamble=lambda p: p.tap_depth())
 
     # Lanes 0 and 3 flag nearly every pixel of the last row, so their drain
     # waits on the defect port while lanes 1 and 4 begin the next frame.
@@ -546,20 +591,30 @@ def run_backpressure(library):
         (1, 40): [lambda p: p.config(0x0F, model.ADDRESS_TOLERANCE, 150000)],
     })
     program.frame(8, 2, preamble=full_preamble())
+
+    # Lane 0 alone flags its last row, and the records leave one at a time,
+    # so its drain ends with the record FIFO full.
+    trickled = program.frame(11, 2, inserts={
+        (1, 0): [lambda p: p.config(0x01, model.ADDRESS_TOLERANCE, 0)],
+    })
+    program.frame(13, 2, preamble=full_preamble())
+    program.defect_trickle(trickled, 0, TRICKLE_REMAINING, TRICKLE_PERIOD)
     return program
 
 
 def run_halo(library):
     program = Program(library)
     prologue(program)
-    program.frame(9, 5)
+    program.frame(9, 5, preamble=lambda p: p.tap_depth())
     program.frame(14, 3)
     program.frame(20, 2)
 
     # Column 511 of lanes 4 and 1 comes late, so lanes 5 and 2 wait before
-    # the held solve of column 0
-    program.tap_pause(0, 4, 2, 511, 120)
-    program.tap_pause(1, 1, 1, 511, 120)
+    # the held solve of column 0, after accepting column 0 of the next row
+    program.tap_pause(0, 4, 2, 511, 400)
+    program.tap_pause(1, 1, 1, 511, 400)
+    program.tap_order(0, 4, 2, 511, 5, 3, 0)
+    program.tap_order(1, 1, 1, 511, 2, 2, 0)
     return program
 
 

@@ -24,6 +24,9 @@ module trc_top_tb;
   localparam logic [7:0] OP_TAP_ERROR  = 8'h20;
   localparam logic [7:0] OP_RESET      = 8'h21;
   localparam logic [7:0] OP_TAP_PAUSE  = 8'h22;
+  localparam logic [7:0] OP_TAP_DEPTH  = 8'h23;
+  localparam logic [7:0] OP_TAP_ORDER  = 8'h24;
+  localparam logic [7:0] OP_TRICKLE    = 8'h25;
   localparam logic [7:0] OP_PAUSE      = 8'h30;
   localparam logic [7:0] OP_WAIT_FRAME = 8'h31;
   localparam logic [7:0] OP_END        = 8'hFF;
@@ -32,6 +35,10 @@ module trc_top_tb;
   localparam int RESET_LINK = 2;
 
   localparam real LINK_PERIOD = 1.6667;
+
+  // A tap or lane counts as stalled after this many core cycles without a pixel
+  localparam int QUIET_CYCLES     = 300;
+  localparam int TAP_FIFO_ENTRIES = 16;
 
   // Reset timing seen at the ports, in edges of the port's clock
   localparam int DROP_EDGES    = 4;
@@ -230,6 +237,23 @@ module trc_top_tb;
   int reset_kind   [MAX_EVENTS];
   int reset_length [MAX_EVENTS];
 
+  int order_count;
+  int order_frame          [MAX_EVENTS];
+  int order_lane           [MAX_EVENTS];
+  int order_row            [MAX_EVENTS];
+  int order_column         [MAX_EVENTS];
+  int order_watched        [MAX_EVENTS];
+  int order_watched_row    [MAX_EVENTS];
+  int order_watched_column [MAX_EVENTS];
+  int order_fired          [MAX_EVENTS];
+
+  logic trickle_enabled;
+  int   trickle_frame;
+  int   trickle_lane;
+  int   trickle_remaining;
+  int   trickle_period;
+  int   trickle_last_entry;
+
   int lane_first [LANES];
   int lane_end   [LANES];
 
@@ -245,6 +269,10 @@ module trc_top_tb;
   real  mark_ns_first    [LANES];
   real  mark_ns_last     [LANES];
   int   pixels_sent      [LANES];
+  int   tap_frame_now    [LANES];
+  int   tap_accepted     [LANES];
+  int   tap_depth        [LANES];
+  longint tap_last_cycle [LANES];
   int   reset_fired      [MAX_EVENTS];
   int   lane_next    [LANES];
   int   frame_offset [LANES];
@@ -264,6 +292,8 @@ module trc_top_tb;
     tap_error_count = 0;
     tap_pause_count = 0;
     reset_count     = 0;
+    order_count     = 0;
+    trickle_enabled = 1'b0;
     for (int i = 0; i < PROGRAM_DEPTH; i++) program_memory[i] = {OP_END, 128'h0};
     for (int i = 0; i < EXPECTED_DEPTH; i++) expected_memory[i] = {16'hFFFF, 72'h0};
     #0.01;
@@ -299,6 +329,24 @@ module trc_top_tb;
         tap_pause_fired[tap_pause_count]  = 0;
         tap_pause_count++;
       end
+      if (operation[135:128] == OP_TAP_ORDER) begin
+        order_frame[order_count]          = int'(payload[15:0]);
+        order_lane[order_count]           = int'(payload[23:16]);
+        order_row[order_count]            = int'(payload[39:24]);
+        order_column[order_count]         = int'(payload[55:40]);
+        order_watched[order_count]        = int'(payload[63:56]);
+        order_watched_row[order_count]    = int'(payload[79:64]);
+        order_watched_column[order_count] = int'(payload[95:80]);
+        order_fired[order_count]          = 0;
+        order_count++;
+      end
+      if (operation[135:128] == OP_TRICKLE) begin
+        trickle_enabled   = 1'b1;
+        trickle_frame     = int'(payload[15:0]);
+        trickle_lane      = int'(payload[23:16]);
+        trickle_remaining = int'(payload[39:24]);
+        trickle_period    = int'(payload[55:40]);
+      end
       if (operation[135:128] == OP_RESET) begin
         reset_frame[reset_count]  = int'(payload[15:0]);
         reset_lane[reset_count]   = int'(payload[23:16]);
@@ -324,6 +372,19 @@ module trc_top_tb;
       entry++;
     end
     for (int k = 0; k < LANES; k++) lane_next[k] = lane_first[k];
+
+    // Last record of the trickled frame, which must be the final solve
+    trickle_last_entry = -1;
+    if (trickle_enabled) begin
+      for (int i = lane_first[trickle_lane]; i < lane_end[trickle_lane]; i++) begin
+        if (int'(expected_memory[i][87:72]) == trickle_frame) trickle_last_entry = i;
+      end
+      if (trickle_last_entry < 0 || expected_memory[trickle_last_entry][48:40] != 9'd0
+          || int'(expected_memory[trickle_last_entry][63:52]) != frame_rows[trickle_frame] - 1) begin
+        $display("BENCH FAIL: the trickled frame does not end on a record of column 0 of its last row");
+        $finish;
+      end
+    end
     $display("run %0s: %0d frames, %0d expected records, %0d resets", test_name, frame_count,
              entry, reset_count);
     loaded = 1'b1;
@@ -576,6 +637,19 @@ module trc_top_tb;
     return {76'h0, 8'hFF, address, data};
   endfunction
 
+  // Pixels that each tap holds while its lane waits for FRAME_START
+  task automatic note_tap_depth();
+    for (int k = 0; k < LANES; k++) begin
+      tap_depth[k] = tap_accepted[k];
+      if (tap_frame_now[k] != 0 || tap_depth[k] < TAP_FIFO_ENTRIES) begin
+        fail($sformatf("tap %0d holds %0d pixels of frame %0d, not a full path, when its depth is noted",
+                       k, tap_depth[k], tap_frame_now[k]));
+      end
+    end
+    $display("  tap depths %0d %0d %0d %0d %0d %0d %0d %0d", tap_depth[0], tap_depth[1], tap_depth[2],
+             tap_depth[3], tap_depth[4], tap_depth[5], tap_depth[6], tap_depth[7]);
+  endtask
+
   always @(posedge clk_core) begin : coverage_driver
     logic         busy;
     logic         produced;
@@ -649,6 +723,7 @@ module trc_top_tb;
           OP_FRAME:      cov_touched    = int'(operation[15:0]);
           OP_PAUSE:      cov_pause      = int'(operation[31:0]);
           OP_WAIT_FRAME: cov_wait_frame = int'(operation[15:0]);
+          OP_TAP_DEPTH:  note_tap_depth();
           OP_END:        cov_done       = 1'b1;
           default: ;
         endcase
@@ -673,6 +748,30 @@ module trc_top_tb;
 
   initial for (int i = 0; i < MAX_EVENTS; i++) reset_fired[i] = 0;
 
+  // The watched lane has accepted its pixel when its tap has taken that
+  // pixel and a full path behind it
+  task automatic check_order(input int index);
+    int watched;
+    int needed;
+    int taken;
+
+    watched = order_watched[index];
+    needed  = order_watched_row[index] * COLUMNS + order_watched_column[index] + 1 + tap_depth[watched];
+    taken   = tap_frame_now[watched] > order_frame[index] ? needed
+            : tap_frame_now[watched] < order_frame[index] ? 0 : tap_accepted[watched];
+    if (tap_depth[watched] < 0) begin
+      fail($sformatf("depth of tap %0d not noted before its order check", watched));
+    end else if (taken < needed) begin
+      fail($sformatf("lane %0d had not accepted row %0d column %0d of frame %0d when tap %0d handed over row %0d column %0d (tap %0d took %0d, needs %0d)",
+                     watched, order_watched_row[index], order_watched_column[index], order_frame[index],
+                     order_lane[index], order_row[index], order_column[index], watched, taken, needed));
+    end else begin
+      $display("  lane %0d accepted row %0d column %0d of frame %0d before tap %0d handed over row %0d column %0d",
+               watched, order_watched_row[index], order_watched_column[index], order_frame[index],
+               order_lane[index], order_row[index], order_column[index]);
+    end
+  endtask
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_tap
     logic [19:0] library_tap [LIBRARY_DEPTH];
     int          frame;
@@ -695,6 +794,10 @@ module trc_top_tb;
       tap_done[lane]    = 1'b0;
       tap_touched[lane] = -1;
       pixels_sent[lane] = 0;
+      tap_frame_now[lane]  = 0;
+      tap_accepted[lane]   = 0;
+      tap_last_cycle[lane] = 0;
+      tap_depth[lane]      = -1;
       frame             = 0;
       row               = 0;
       column            = 0;
@@ -749,6 +852,14 @@ module trc_top_tb;
           end
         end
 
+        for (int i = 0; i < order_count; i++) begin
+          if (order_fired[i] == 0 && order_frame[i] == frame && order_lane[i] == lane
+              && order_row[i] == row && order_column[i] == column) begin
+            order_fired[i] = 1;
+            check_order(i);
+          end
+        end
+
         column++;
         if (column == COLUMNS) begin
           column = 0;
@@ -759,6 +870,9 @@ module trc_top_tb;
             if (frame >= frame_count) tap_done[lane] = 1'b1;
           end
         end
+        tap_frame_now[lane]  = frame;
+        tap_accepted[lane]   = row * COLUMNS + column;
+        tap_last_cycle[lane] = core_cycle;
       end
 
       // The first pixel after a reset is the first pixel of the resumed frame
@@ -768,6 +882,8 @@ module trc_top_tb;
         row    = 0;
         column = 0;
         busy   = 1'b0;
+        tap_frame_now[lane] = frame;
+        tap_accepted[lane]  = 0;
         if (frame >= frame_count) begin
           tap_done[lane]    = 1'b1;
           tap_tvalid[lane] <= 1'b0;
@@ -866,6 +982,77 @@ module trc_top_tb;
                      record[10], record[9], record[8], record[7], record[6:0]);
   endfunction
 
+  // ==========================================================================
+  // Record trickle at a frame end
+  // ==========================================================================
+
+  // Records of the trickled lane leave one at a time until its drain ends
+  // with the record FIFO full. The lane must then accept row 0 and columns 0
+  // and 1 of row 1 of the next frame, whose slots solve nothing, and stop at
+  // column 2 of row 1, the first slot that needs room for a record.
+  localparam int TRICKLE_WAIT     = 0;
+  localparam int TRICKLE_TAKING   = 1;
+  localparam int TRICKLE_HOLDING  = 2;
+  localparam int TRICKLE_FINISHED = 3;
+
+  int trickle_state;
+  int trickle_countdown;
+  int trickle_plateau;
+  logic trickle_plateau_set;
+
+  initial begin
+    trickle_state       = TRICKLE_WAIT;
+    trickle_countdown   = 0;
+    trickle_plateau     = 0;
+    trickle_plateau_set = 1'b0;
+  end
+
+  task automatic step_trickle();
+    int lane;
+    int accepted;
+
+    lane = trickle_lane;
+    case (trickle_state)
+      TRICKLE_WAIT: begin
+        if (trickle_last_entry + 1 - lane_next[lane] <= trickle_remaining) begin
+          trickle_state     = TRICKLE_TAKING;
+          trickle_countdown = trickle_period;
+          $display("  trickle of lane %0d records starts, %0d left in frame %0d", lane,
+                   trickle_last_entry + 1 - lane_next[lane], trickle_frame);
+        end
+      end
+      TRICKLE_TAKING: begin
+        if (!trickle_plateau_set && core_cycle - tap_last_cycle[lane] > QUIET_CYCLES) begin
+          trickle_plateau     = pixels_sent[lane];
+          trickle_plateau_set = 1'b1;
+          if (tap_frame_now[lane] != trickle_frame + 1 || tap_accepted[lane] >= COLUMNS) begin
+            fail($sformatf("lane %0d stalled at row %0d column %0d of frame %0d, not in the drain of frame %0d",
+                           lane, tap_accepted[lane] / COLUMNS, tap_accepted[lane] % COLUMNS,
+                           tap_frame_now[lane], trickle_frame));
+          end
+        end else if (trickle_plateau_set && pixels_sent[lane] != trickle_plateau) begin
+          trickle_state = TRICKLE_HOLDING;
+        end
+      end
+      TRICKLE_HOLDING: begin
+        if (core_cycle - tap_last_cycle[lane] > QUIET_CYCLES) begin
+          accepted      = tap_frame_now[lane] == trickle_frame + 1 ? tap_accepted[lane] - tap_depth[lane] : -1;
+          trickle_state = TRICKLE_FINISHED;
+          if (tap_depth[lane] < 0) begin
+            fail($sformatf("depth of tap %0d not noted before the record trickle", lane));
+          end else if (accepted != COLUMNS + 2) begin
+            fail($sformatf("lane %0d accepted %0d pixels of frame %0d with its record FIFO full, not %0d",
+                           lane, accepted, trickle_frame + 1, COLUMNS + 2));
+          end else begin
+            $display("  lane %0d accepted %0d pixels of frame %0d with its record FIFO full", lane, accepted,
+                     trickle_frame + 1);
+          end
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
   always @(posedge clk_core) begin : defect_checker
     int          lane;
     int          entry;
@@ -915,10 +1102,18 @@ module trc_top_tb;
       end
     end
 
+    if (started && trickle_enabled) step_trickle();
+
     if (!started) begin
       defect_tready <= 1'b0;
     end else if (freeze) begin
       defect_tready <= 1'b1;
+    end else if (trickle_state == TRICKLE_TAKING) begin
+      trickle_countdown--;
+      defect_tready <= trickle_countdown == 0;
+      if (trickle_countdown == 0) trickle_countdown = trickle_period;
+    end else if (trickle_state == TRICKLE_HOLDING) begin
+      defect_tready <= 1'b0;
     end else begin
       ready_random   = shuffle(ready_random);
       defect_tready <= (ready_random % 100) < ready_percent && !ready_hold;
@@ -1020,6 +1215,10 @@ module trc_top_tb;
     repeat (1200) @(posedge clk_core);
 
     if (!all_received()) fail("records missing at the end");
+    for (int i = 0; i < order_count; i++) begin
+      if (order_fired[i] == 0) fail($sformatf("order check %0d never triggered", i));
+    end
+    if (trickle_enabled && trickle_state != TRICKLE_FINISHED) fail("record trickle never finished");
     $display("checked %0d records, %0d resets, %0d core cycles, %0.1f ns", records_checked, resets_done,
              core_cycle, $realtime);
 
