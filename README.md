@@ -43,7 +43,7 @@ a `signoff run`, a record in `runs/`, or one of the project's own checks.
 | lane throughput | at least 353 Mpixel/s (530 planned) | 529.5 Mpixel/s, lowest lane | `+test=workload` in `lane_signoff` | met |
 | solver issue rate | at least 1,050 MHz | 1,059 MHz (529.5 x 24 / 12) | `+test=workload` | met |
 | bench | every run passes | every run passes at both levels | `signoff run` bench (`lane_signoff`, top run of e957e21) | met |
-| mutants | 26 of 30, 14 of 20 in control | lane passes, 3 survivors listed in `lane_signoff` | `lane_signoff` | met, survivors open |
+| mutants | 26 of 30, 14 of 20 in control | both pass with 49 caught after the new bench tests; one survivor a level, each shown not visible at the top's ports | `signoff run --only bench,coverage,mutants` on commit 567110e | met |
 | coverage | 90% of lines and branches | lane 99.63% and 99.55%, top 99.72% and 99.66% | `signoff run --only coverage` (CI) | met |
 | four-state reset | no unknown control output | none unknown; the case without reset is seen to fail | `scripts/four_state.sh` (CI) | met |
 | lane sign-off | SIGNOFF PASS | PASS: setup +0.5 ps, hold +8.0 ps, DRC and LVS clean, 32.92 mW | `lane_signoff` (build of fef7a99) | met |
@@ -127,10 +127,11 @@ Beyond those, the following are open:
 - flat timing across the hierarchy, which needs the top's SPEF, and the
   top's shift simulation, whose harness does not yet read and set the top's
   own flops correctly;
-- the three mutants that survive the lane's run (kernel part 3 bit 12 stuck
-  at 0, `target_valid` stuck at 1 in the lane input's slot condition, and the
-  reset term of the defect packer's clear) and two at the top, which need
-  better bench tests;
+- two surviving mutants that no stimulus at the top's ports can show: the
+  lane's `rst_n` always falls together with `restart`, and a clear lasts
+  about 20 core edges, so `window_valid`'s clear condition stuck at 0 is
+  masked; the bench's ten runs took 42 s on the loaded machine, over the
+  40 s that sign-off suggests, and are to be timed on a quiet one;
 - a proof or bench assertion for the flow constraints' multicycle on
   `scan_en`, which rests only on its written reason;
 - the top and flat IR runs on the routed top, and IR from windowed activity
