@@ -28,7 +28,7 @@ top IR, lane tree views 10930f9 placement         \        \          \      \  
 lane second build       fef7a99 GDS, ECO          +0.5     0          +6.9   0        0     4,699         lane_eco
 lane sign-off           fef7a99 SIGNOFF PASS      +0.5     0          +8.0   0        0     4,699         lane_signoff
 top, first lane views   e957e21 clock tree, GRT   -134.1   \          +2.6   144,529  \     5,536         top_backend_trial
-top, signed-off lane    e957e21 GRT probe         \        \          \      61,911   \     \             top_backend_trial
+top, signed-off lane    e957e21 GRT probe         \        \          \      20,967   \     \             top_backend_trial
 IR, both workloads      fafef06 lane, top, flat   \        \          \      \        \     \             ir_workloads
 top sign-off, unrouted  e957e21 SIGNOFF FAIL      \        \          \      \        \     \             top_signoff_trial
 ======================= ======= ================= ======== ========== ====== ======== ===== ============= ====================

@@ -69,25 +69,36 @@ database                                  overflow     wire, mm
 placement, first views                    53,305       491
 after scan, first views                   97,565       607
 after the tree, first views               144,529      \
-global placement, signed-off lane views   61,911       459
+placement, signed-off lane views          20,967       \
 ========================================= ============ ==========
 
 On the first views the router warned over a thousand times that lane pins
 were hard to reach (GRT-0274). The lane's abstract covered M1 to M6 up to
 the die edge, over its pins. The abstract now keeps the routed shapes above
 the lane's core (``flow/trc_lane/abstract_edge.py``), and the warnings are
-gone, but the overflow stays. The probe on the signed-off lane's views used
-23.2% of M2 and 14.7% of M3, with 8,855 overflow on M2, 28,502 on M3, 2,336
-on M4, 21,712 on M5, 284 on M6 and 222 on M7.
+gone. A probe on the global placement of the new views first read 61,911,
+but 1,168 of its cells still stood inside the lanes before legalization, so
+only the probe on the legal placement counts. It used 24.1% of M2 and 14.7%
+of M3, with 3,951 overflow on M2, 1,484 on M3, 2,816 on M4, 11,676 on M5, 502
+on M6 and 538 on M7.
 
 The map below (``doc/pictures/trc_top_congestion.png``, from
-``flow/trc_top/congestion_map.py``) shows where. Nearly all overflowing
-cells lie inside the lanes, where M2 to M6 have no capacity: vertical runs
-across the full height of every lane, and horizontal runs across lanes 7 and
-5. The nets are the lanes' scan ports, which stand on the die's north and
-south edges over their lanes, the tap data from the west edge, the
-coverage FIFO entries and the repair buffers' nets. Barring M7 over the
-lanes as well changed nothing (61,984), so the router does not merely
-prefer M7 there. The cause is not found yet. The next steps are to place
-the edge pins that lie over lanes into the channels, to block M2 to M6 over
-the lanes for the top explicitly, and to probe each change at global route.
+``flow/trc_top/congestion_map.py``) shows three kinds of overflow.
+
+* Vertical runs on M5 across lanes 2, 3 and 4, where M5 has no capacity.
+  They are the lanes' own ``scan_in`` and ``scan_out`` nets, whose ports
+  stand on the die edge over their lane on M7 and whose lane pins are on M5.
+  Lanes 0, 1 and 5 to 7 show almost none, and why the router keeps these
+  nets off M7 is not found. Moving every M7 pin clear of the M7 straps (79
+  pins) changed nothing (21,834), so that change was not kept.
+* Horizontal runs across lane 7 and one across lane 5, where no horizontal
+  layer is free. They are tap data from the west edge on M4 and M6.
+* A hot spot in the spine between lanes 1 and 6, on nets of the coverage
+  split, the configuration feed and repair buffers, where the spine itself
+  is short of horizontal tracks.
+
+Barring M7 over the lanes on the global placement changed nothing either
+(61,984 against 61,911). The next steps are to bring the lanes' scan ports
+and the taps' pins into the channels next to their lanes, to spread the
+coverage split along the spine, and to probe each change on the legal
+placement.

@@ -51,7 +51,7 @@ a `signoff run`, a record in `runs/`, or one of the project's own checks.
 | lane insertion and skew shares | 255 ps (268 ps derated), 50 ps | 301.1 ps derated late at SS, skew 33.5 ps | `lane_eco` | insertion share missed, skew met |
 | top trunk | 280 ps (294 ps derated), lanes within 20 ps | 284.2 to 285.2 ps, 1.1 ps apart | `top_backend_trial` | met |
 | flat insertion and skew | 595 ps and 100 ps | 644.5 ps and 143.3 ps at SS after the top's first tree | `top_backend_trial` | open |
-| top routing | no overflow | 61,911 after two congestion iterations | `top_backend_trial` | open |
+| top routing | no overflow | 20,967 after two congestion iterations on the legal placement | `top_backend_trial` | open |
 | top sign-off, flat timing | SIGNOFF PASS, no negative slack | not possible without a routed top | | open |
 | scan chains | at most 300 flops, within 10%, no phase over 30% | 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `scripts/check_chains.py` (lane passes; top fails only on its map's missing exclusions, now written by the scan stage) | met on the lane, top to rerun |
 | shift simulation | every chain shifts, capture between loads | lane: PASS; top: fails on finding N7 | `scripts/shift_sim.sh` | open |
@@ -112,9 +112,12 @@ neither wrapped nor repeated by these checks.
 Every miss of a check that runs stands in `signoff/pending` with its figure.
 Beyond those, the following are open:
 
-- the top's global route, which overflows inside the lanes (61,911 after two
-  congestion iterations); its detailed route, ECO, final database, merged
-  GDS, hand-off views and a passing `signoff run` follow from it;
+- the top's global route, which overflows (20,967 after two congestion
+  iterations on the legal placement): the lanes' scan nets of lanes 2 to 4
+  run on M5 across their lanes, tap data crosses lanes 7 and 5, and the
+  spine is short of tracks between lanes 1 and 6; its detailed route, ECO,
+  final database, merged GDS, hand-off views and a passing `signoff run`
+  follow from it;
 - review finding N7: the shift phases pulse twice after `scan_en` falls, so
   part of a loaded pattern is lost before the capture. The fix is an RTL
   change in `trc_shift_stagger` and the top's scan enables, after which RTL
