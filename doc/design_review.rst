@@ -273,10 +273,9 @@ scripts.
        the capture, and the step of section 11.5 that lowers ``scan_en``
        does not cover it.
      - high
-     - Open. The flops' scan enables and the clock gates' test enables are
-       to follow a signal that rises with ``scan_en`` and falls only with
-       ``shift_select``, made in ``trc_shift_stagger``, so that the last
-       pulses still shift. Section 11.5 is to state the extra shifts.
+     - The phase gates' enable also takes ``scan_en`` itself, so the gates
+       close at once when it falls and no phase pulses after the scan
+       enables have fallen. Section 11.5 states it.
      - Shift simulation of the top (``scripts/shift_sim.sh top``), which
        fails on it
 

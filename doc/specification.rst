@@ -828,8 +828,10 @@ A shift load and unload with a capture between them runs as follows:
    ``clk_core`` and ``clk_link`` low and raises ``scan_en``.
 2. After the stagger control has raised ``shift_select`` and opened the gates,
    the phases shift every chain, one bit per phase period.
-3. The tester lowers ``scan_en``. The stagger control closes the gates and
-   lowers ``shift_select``.
+3. The tester lowers ``scan_en``, at least one gate setup time before the
+   next phase edge. The phase gates close at once, so no phase pulses after
+   the flops' scan enables have fallen, and the stagger control then lowers
+   ``shift_select``.
 4. The tester gives the capture edges on ``clk_core`` and ``clk_link``, parks
    them low again, and raises ``scan_en`` for the unload.
 
@@ -840,7 +842,11 @@ control acts only on a falling ``scan_clk`` edge while the counter is in state
 cycles later, and the first phase-0 edge comes 6 to 9 cycles later. On
 entering shift ``shift_select`` rises first and the gates open one 8 ns group
 later, so the first gated edge is always on phase 0. On leaving shift the gates
-close first and ``shift_select`` falls one group later. The tester waits at
+close on ``scan_en`` itself, which enters each gate's enable unsynchronized,
+and ``shift_select`` falls once the synchronized request has passed the
+control. Gates that waited for the synchronizer let two more phase pulses
+through after the scan enables had fallen, which loaded functional data into
+the chains of two phases before the capture (review finding N7). The tester waits at
 least 9 ``scan_clk`` cycles after lowering ``scan_en`` before the first capture
 edge.
 

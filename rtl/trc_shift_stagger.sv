@@ -59,8 +59,10 @@ module trc_shift_stagger (
     end
   end
 
+  // The gates also close at once when scan_en falls, since every flop's scan
+  // enable falls with it and a later pulse would load functional data
   assign shift_select = test_mode & select_state;
-  assign gate_enable  = test_mode & gate_state;
+  assign gate_enable  = test_mode & gate_state & scan_en;
 
   // ==========================================================================
   // Phase gates

@@ -127,7 +127,7 @@ simulate() {
   echo "run $name: $(( $(date +%s) - start )) s $(grep -m 1 'state recorded' "$WORK/$name.out")"
 }
 
-COMMON="+seed=$SEED +shift_count=$SHIFT_COUNT +chains=$WORK/chains.hex"
+COMMON="+seed=$SEED +shift_count=$SHIFT_COUNT +chains=$WORK/chains.hex ${SHIFT_SIM_PLUSARGS:-}"
 
 # Load, capture and unload from a random initial state
 simulate random "SHIFT DONE" $COMMON +log="$WORK/scan_random.log" \

@@ -122,6 +122,44 @@ proc fits_chain_end {flop last} {
     return [expr {!$last || ![string match *first_stage* $name]}]
 }
 
+# A strand of link-domain registers, at the spine's west end, gets two
+# core-tree registers from its neighbor strand in exchange for two of its
+# own, so that both of its ends can sit on the core tree
+proc core_positions {strand} {
+    set positions {}
+    for {set index 0} {$index < [llength $strand]} {incr index} {
+        if {[fits_chain_end [lindex $strand $index] 1]} {
+            lappend positions $index
+        }
+    }
+    return $positions
+}
+
+proc lend_core_registers {strands} {
+    for {set strand 0} {$strand < [llength $strands]} {incr strand} {
+        set own [lindex $strands $strand]
+        while {[llength [core_positions $own]] < 2} {
+            set neighbor [expr {$strand + 1 < [llength $strands] ? $strand + 1 : $strand - 1}]
+            set other    [lindex $strands $neighbor]
+            set spare    [core_positions $other]
+            if {[llength $spare] < 3} {
+                error "no core-tree register to lend to chain strand $strand"
+            }
+            set give [lindex $spare [expr {[llength $spare] / 2}]]
+            set take 0
+            while {[fits_chain_end [lindex $own $take] 1]} {
+                incr take
+            }
+            set lent [lindex $other $give]
+            set other [lreplace $other $give $give [lindex $own $take]]
+            set own   [lreplace $own $take $take $lent]
+            lset strands $neighbor $other
+        }
+        lset strands $strand $own
+    }
+    return $strands
+}
+
 proc settle_chain_ends {order} {
     if {![fits_chain_end [lindex $order 0] 0]} {
         set index 0
@@ -151,11 +189,16 @@ array set chain_phase {}
 for {set phase 0} {$phase < $phases} {incr phase} {
     set snake [phase_snake $phase_group($phase) $snake_column]
     set count [llength $snake]
+    set strands {}
     for {set strand 0} {$strand < $chains_per_phase} {incr strand} {
-        set chain [expr {$strand * $phases + $phase}]
         set first [expr {$strand * $count / $chains_per_phase}]
         set last  [expr {($strand + 1) * $count / $chains_per_phase - 1}]
-        set chains($chain) [settle_chain_ends [lrange $snake $first $last]]
+        lappend strands [lrange $snake $first $last]
+    }
+    set strands [lend_core_registers $strands]
+    for {set strand 0} {$strand < $chains_per_phase} {incr strand} {
+        set chain [expr {$strand * $phases + $phase}]
+        set chains($chain) [settle_chain_ends [lindex $strands $strand]]
         set chain_phase($chain) $phase
     }
 }

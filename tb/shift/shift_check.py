@@ -285,26 +285,40 @@ def check_stagger(verdict, records):
     if outside:
         verdict.fail(f"{len(outside)} phase pulses outside shift, first phase {outside[0][2]} at {outside[0][1]} ps")
 
+    lowered = [record[1] for record in records if record[0] == "L"]
+    if len(lowered) != len(sessions):
+        verdict.fail(f"{len(sessions)} shift sessions but {len(lowered)} scan_en falls in the log")
+        return sessions
     for number, events in enumerate(sessions):
+        # The phase gates close as scan_en falls, so the last group may end
+        # early: a phase is due only before the fall and never after it
+        end = lowered[number]
         counts = [sum(1 for event in events if event[2] == phase) for phase in range(PHASES)]
         problems = []
         if not events or events[0][2] != 0:
             problems.append("the first pulse is not on phase 0")
-        if len(set(counts)) != 1:
-            problems.append(f"pulses per phase {counts}")
+        late = [event for event in events if event[1] >= end]
+        if late:
+            problems.append(f"{len(late)} pulses after scan_en fell, first phase {late[0][2]} at {late[0][1]} ps")
         starts = [event[1] for event in events if event[2] == 0]
+        times = {(event[2], event[1]) for event in events}
         for start in starts:
             for phase in range(1, PHASES):
-                if not any(event[2] == phase and event[1] == start + phase * SCAN_PERIOD for event in events):
+                due = start + phase * SCAN_PERIOD
+                if due < end and (phase, due) not in times:
                     problems.append(f"no phase {phase} pulse {phase * SCAN_PERIOD} ps after the phase-0 pulse at {start} ps")
                     break
             if len(problems) > 2:
                 break
+        orphans = [event for event in events
+                   if event[2] != 0 and (event[1] - event[2] * SCAN_PERIOD) not in starts]
+        if orphans:
+            problems.append(f"{len(orphans)} pulses belong to no group, first phase {orphans[0][2]} at {orphans[0][1]} ps")
         if problems:
             verdict.fail(f"session {number + 1} stagger: {'; '.join(problems[:3])}")
         else:
-            verdict.passed(f"session {number + 1}: {counts[0]} pulses on each of the four phases, "
-                           f"0, 2, 4 and 6 ns after each group start, phase 0 first")
+            verdict.passed(f"session {number + 1}: pulses per phase {counts}, 0, 2, 4 and 6 ns after each group "
+                           f"start, phase 0 first, none after scan_en fell")
     return sessions
 
 

@@ -220,6 +220,34 @@ module shift_tb;
   end
 
   // ==========================================================================
+  // scan_en against clk_core
+  // ==========================================================================
+
+  // The flow constraints give paths from scan_en four core cycles for setup
+  // and keep their hold check at the launch edge. That holds only while
+  // scan_en changes at least half a core period after a core edge and no
+  // core edge follows within four periods of a change.
+  time scan_en_changed = 0;
+  time core_edge       = 0;
+
+  always @(scan_en) begin
+    scan_en_changed = $time;
+    if (core_edge != 0 && $time - core_edge < CORE_PERIOD / 2) begin
+      $display("FAIL scan_en changed %0t ps after a clk_core edge", $time - core_edge);
+      failures++;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_edge = $time;
+    if (scan_en_changed != 0 && $time - scan_en_changed < 4 * CORE_PERIOD) begin
+      $display("FAIL clk_core edge %0t ps after scan_en changed, under four core periods",
+               $time - scan_en_changed);
+      failures++;
+    end
+  end
+
+  // ==========================================================================
   // Pulse service
   // ==========================================================================
 
@@ -266,6 +294,7 @@ module shift_tb;
     @(negedge scan_clk);
     scan_en = 1'b1;
     shifting = 1'b1;
+    core_running = $test$plusargs("core_in_shift");
     $fdisplay(log_file, "B %0t", $time);
 
     waited = 0;

@@ -58,8 +58,24 @@ status=$?
 if [ $status -ne 0 ] && grep -q -F "FAIL $MESSAGE" "$SCRATCH/run.log" && grep -q "^SHIFT SIMULATION FAIL" "$SCRATCH/run.log"; then
   echo "PASS swapped_si: the shift simulation failed as expected"
   grep "^FAIL" "$SCRATCH/run.log" | head -4 | sed 's/^/    /'
+else
+  echo "FAIL swapped_si: exit status $status, expected a failure with '$MESSAGE'"
+  tail -12 "$SCRATCH/run.log" | sed 's/^/    /'
+  exit 1
+fi
+
+# ----------------------------------------------------------------------------
+# The scan_en check must fail with clk_core running through a shift
+# ----------------------------------------------------------------------------
+MESSAGE="clk_core edge"
+SHIFT_SIM_PLUSARGS=+core_in_shift SHIFT_SIM_WORK="$SCRATCH/work" "$ROOT/scripts/shift_sim.sh" lane "$NETLIST" "$MAP" \
+  > "$SCRATCH/core.log" 2>&1
+status=$?
+if [ $status -ne 0 ] && grep -q -F "$MESSAGE" "$SCRATCH/core.log"; then
+  echo "PASS core_in_shift: the scan_en check failed as expected"
+  grep -m 2 -F "$MESSAGE" "$SCRATCH/core.log" | sed 's/^/    /'
   exit 0
 fi
-echo "FAIL swapped_si: exit status $status, expected a failure with '$MESSAGE'"
-tail -12 "$SCRATCH/run.log" | sed 's/^/    /'
+echo "FAIL core_in_shift: exit status $status, expected a failure with '$MESSAGE'"
+tail -12 "$SCRATCH/core.log" | sed 's/^/    /'
 exit 1
