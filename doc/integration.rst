@@ -197,18 +197,24 @@ The figures below come from the runs named in each row.
 ================================== ========================================================
 figure                             value and run
 ================================== ========================================================
-lane and top area                  lane die 166.2 x 105.6 um, top die 724.2 x 223.3 um
-                                   (lane and top floorplans of commit 10930f9)
-cells and SLVT share               lane 31,788 placed, 2.3% SLVT; top 27,409 placed,
-                                   0% SLVT (placement runs of commit 10930f9)
-setup and hold, each mode, SS, FF  not run yet; placed setup at SS func is -4.3 ps in
-                                   the lane and -44.9 ps at the top
-insertion delay and skew           not run flat; the lane's own tree gives 315.6 ps and
-                                   50.3 ps at SS (clock-tree run of commit 10930f9)
-static IR per rail, dense pattern  not run flat; the top mesh gives 1.87% on VDD and
-                                   1.75% on VSS at the lane pins, from estimated power
-static IR per rail, shift          not run yet
-power of each workload             not run yet
-chain lengths and phase shares     lane chains of at most 247 flops; top chains not
-                                   stitched; 24.8% to 25.2% of flops on each phase
+lane and top area                  lane 166.482 x 105.840 um, top die 725.328 x 223.830 um
+                                   (lane final database of the build of commit fef7a99,
+                                   top floorplan of commit 112fd1f)
+cells and SLVT share               lane 36,229 cells after its ECO, 11.0% SLVT (lane
+                                   build of commit fef7a99); top 28,029 after its tree,
+                                   0.4% SLVT (record of the top's back end)
+setup and hold, each mode, SS, FF  lane: setup +0.5 ps, hold +8.0 ps in every mode and
+                                   corner (lane sign-off run); top: not routed
+insertion delay and skew           lane 301.1 ps derated late at SS, skew 33.5 ps (lane
+                                   build); flat at the top's first tree 644.5 ps and
+                                   143.3 ps against 595 ps and 100 ps (record of the
+                                   top's back end)
+static IR per rail, dense pattern  lane 0.403% VDD at 1.25 times its power; flat 1.537%
+                                   VDD and 1.489% VSS on the placed top (IR record)
+static IR per rail, shift          lane 0.100%; flat 0.748% VDD, 0.731% VSS (IR record)
+power of each workload             lane 32.92 mW dense (lane sign-off run); 171.27 mW
+                                   dense and 33.71 mW shift for the block (IR record)
+chain lengths and phase shares     164 chains of 227 to 247 flops, 8.8% apart; phases
+                                   24.8% to 25.2% of 40,131 flops (chain map check on
+                                   the top's scan database of commit 112fd1f)
 ================================== ========================================================
