@@ -290,7 +290,7 @@ levels.
 id       state
 ======== ==================================================================
 R6, N3   The shift simulation with a capture between two loads passes on
-         the signed-off lane. On the scanned top it runs, and fails on N7.
+         the signed-off lane and on the scanned top of commit 112fd1f.
 R7       The four-state simulation passes. The phase order is checked by
          the shift simulation, 0, 2, 4 and 6 ns apart with phase 0 first.
 R11, S5  The own IR runs of both workloads exist for lane, top and flat, on
@@ -303,5 +303,6 @@ R13      Not met at the top's first tree. The trunk meets its share, but
          below the top's stagger muxes spread its registers over 126 ps.
 R15, N2  Open. The top's global route overflows, nearly all of it inside
          the lanes, and the spine itself shows few overflowing cells.
-N7       Open, see above.
+N7       Fixed in commit 112fd1f, and the shift simulation of the top
+         passes.
 ======== ==================================================================

@@ -31,4 +31,5 @@ top, first lane views   e957e21 clock tree, GRT   -134.1   \          +2.6   144
 top, signed-off lane    e957e21 GRT probe         \        \          \      20,967   \     \             top_backend_trial
 IR, both workloads      fafef06 lane, top, flat   \        \          \      \        \     \             ir_workloads
 top sign-off, unrouted  e957e21 SIGNOFF FAIL      \        \          \      \        \     \             top_signoff_trial
+shift simulation        112fd1f scan, both levels \        \          \      \        \     \             shift_sim
 ======================= ======= ================= ======== ========== ====== ======== ===== ============= ====================

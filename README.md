@@ -25,14 +25,18 @@ the south edge and the pins on the north edge. The top after placement is in
 **The lane is signed off; the block is not.** `signoff run
 signoff/trc_lane.toml` gives SIGNOFF PASS on the lane built from commit
 fef7a99 (28 checks passed, 6 not applicable; record `lane_signoff`). The top
-has its scan chains and clock trees but does not route: its global route
-overflows inside the lanes (record `top_backend_trial`), so it has no routed
-database, no GDS, no hand-off views and no passing `signoff run`. A full top
-run (on the scripts of commit e957e21) fails, since every layout and timing
-check finds no final database (record `top_signoff_trial`). The gate-level
-shift simulation found a design fault, review finding N7: the shift phases
-pulse twice after `scan_en` has fallen. It needs an RTL change, so RTL freeze
-is not declared.
+has its scan chains and clock trees but does not route yet: its global route
+overflows (record `top_backend_trial`), so it has no routed database, no GDS,
+no hand-off views and no passing `signoff run`. A full top run (on the scripts
+of commit e957e21) fails, since every layout and timing check finds no final
+database (record `top_signoff_trial`). The gate-level shift simulation found a
+design fault, review finding N7, which commit 112fd1f fixes; the shift
+simulation then passes at both levels (record `shift_sim`).
+
+**RTL freeze** is declared at commit 112fd1f, with the lane outline of
+166.482 x 105.840 um and the die outline of 725.328 x 223.830 um. A later RTL
+change needs a reason from a report, a review or a failing test. The lane's
+RTL has not changed since its signed-off build.
 
 The figures come from commit fef7a99 for the lane and e957e21 for the top,
 unless a row names another. Each names its run: a bench run (`+test=NAME`),
@@ -53,8 +57,9 @@ a `signoff run`, a record in `runs/`, or one of the project's own checks.
 | flat insertion and skew | 595 ps and 100 ps | 644.5 ps and 143.3 ps at SS after the top's first tree | `top_backend_trial` | open |
 | top routing | no overflow | 20,967 after two congestion iterations on the legal placement | `top_backend_trial` | open |
 | top sign-off, flat timing | SIGNOFF PASS, no negative slack | not possible without a routed top | | open |
-| scan chains | at most 300 flops, within 10%, no phase over 30% | 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `scripts/check_chains.py` (lane passes; top fails only on its map's missing exclusions, now written by the scan stage) | met on the lane, top to rerun |
-| shift simulation | every chain shifts, capture between loads | lane: PASS; top: fails on finding N7 | `scripts/shift_sim.sh` | open |
+| scan chains | at most 300 flops, within 10%, no phase over 30% | 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `scripts/check_chains.py` on both levels (`shift_sim`) | met |
+| shift simulation | every chain shifts, capture between loads | PASS at both levels: 164 chains, 40,117 flops loaded, captured and unloaded | `shift_sim` (commit 112fd1f, top on its scan database) | met |
+| `scan_en` multicycle of the flow constraints | a proof or a bench assertion | asserted by the shift bench at both levels, and seen failing with `clk_core` running through a shift | `shift_sim` | met |
 | SLVT share | at most 28% | lane 11.0% (ECO stage), top 0.4% after its tree | `lane_eco`, `top_backend_trial` | met |
 | static IR per rail, both workloads | lane 0.5%, top 2.5%, flat 3% at 1.25 times power | lane 0.403% dense, 0.100% shift; top 1.715% dense; flat 1.537% dense, 0.748% shift | `ir_workloads` (top and flat on the placed top) | met, top and flat to rerun when routed |
 | lane starting utilization | 53% | 52.9% | floorplan check (CI) | met |
@@ -118,25 +123,19 @@ Beyond those, the following are open:
   spine is short of tracks between lanes 1 and 6; its detailed route, ECO,
   final database, merged GDS, hand-off views and a passing `signoff run`
   follow from it;
-- review finding N7: the shift phases pulse twice after `scan_en` falls, so
-  part of a loaded pattern is lost before the capture. The fix is an RTL
-  change in `trc_shift_stagger` and the top's scan enables, after which RTL
-  freeze is to be declared;
 - flat insertion and skew at the top's first tree, 644.5 ps and 143.3 ps
   against 595 ps and 100 ps, from the spread of the trees below the top's
   stagger muxes;
 - the lane's insertion share, 301.1 ps derated against 268 ps, from the tree
   builder's latency balancing ahead of the ungated branches;
 - flat timing across the hierarchy, which needs the top's SPEF, and the
-  top's shift simulation, whose harness does not yet read and set the top's
-  own flops correctly;
+  top's shift simulation on its final netlist (it passes on the scan
+  database);
 - two surviving mutants that no stimulus at the top's ports can show: the
   lane's `rst_n` always falls together with `restart`, and a clear lasts
   about 20 core edges, so `window_valid`'s clear condition stuck at 0 is
   masked; the bench's ten runs took 42 s on the loaded machine, over the
   40 s that sign-off suggests, and are to be timed on a quiet one;
-- a proof or bench assertion for the flow constraints' multicycle on
-  `scan_en`, which rests only on its written reason;
 - the top and flat IR runs on the routed top, and IR from windowed activity
   at full pixel rate;
 - the lane's scan stage keeps its own copies of the procedures that
