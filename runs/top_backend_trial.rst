@@ -47,6 +47,11 @@ flat insertion, latest sink         644.5 ps  424.8 ps  595 ps
 flat skew                           143.3 ps  113.3 ps  100 ps
 =================================== ========= ========= =============
 
+On the signed-off lane's views and the RTL of commit 112fd1f the same stage
+gave lane pins 1.2 ps apart at SS, flat insertion 641.5 ps and flat skew
+136.6 ps at SS (429.6 ps and 119.4 ps at FF), and setup -212.9 ps at SS and
+-26.6 ps at FF with hold +11.7 ps and +6.3 ps.
+
 The trunk meets its share, but the trees that the tree builder grows below
 the stagger muxes spread the top's registers over about 126 ps at SS, which
 breaks both flat limits. After repair (2,041 hold buffers) setup was

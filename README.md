@@ -54,7 +54,7 @@ a `signoff run`, a record in `runs/`, or one of the project's own checks.
 | lane static IR | 0.4% at the workload's power | 0.243% VDD, 0.277% VSS | `lane_signoff` | met |
 | lane insertion and skew shares | 255 ps (268 ps derated), 50 ps | 301.1 ps derated late at SS, skew 33.5 ps | `lane_eco` | insertion share missed, skew met |
 | top trunk | 280 ps (294 ps derated), lanes within 20 ps | 284.2 to 285.2 ps, 1.1 ps apart | `top_backend_trial` | met |
-| flat insertion and skew | 595 ps and 100 ps | 644.5 ps and 143.3 ps at SS after the top's first tree | `top_backend_trial` | open |
+| flat insertion and skew | 595 ps and 100 ps | 641.5 ps and 136.6 ps at SS after the top's tree on the signed-off lane's views (commit 112fd1f); 644.5 ps and 143.3 ps on the first views | `top_backend_trial` | open |
 | top routing | no overflow | 20,967 after two congestion iterations on the legal placement | `top_backend_trial` | open |
 | top sign-off, flat timing | SIGNOFF PASS, no negative slack | not possible without a routed top | | open |
 | scan chains | at most 300 flops, within 10%, no phase over 30% | 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `scripts/check_chains.py` on both levels (`shift_sim`) | met |
@@ -123,8 +123,8 @@ Beyond those, the following are open:
   spine is short of tracks between lanes 1 and 6; its detailed route, ECO,
   final database, merged GDS, hand-off views and a passing `signoff run`
   follow from it;
-- flat insertion and skew at the top's first tree, 644.5 ps and 143.3 ps
-  against 595 ps and 100 ps, from the spread of the trees below the top's
+- flat insertion and skew at the top's tree, 641.5 ps and 136.6 ps against
+  595 ps and 100 ps, from the spread of the trees below the top's
   stagger muxes;
 - the lane's insertion share, 301.1 ps derated against 268 ps, from the tree
   builder's latency balancing ahead of the ungated branches;
