@@ -31,8 +31,8 @@ define top_openroad
 	@echo "top $(1): $(TOP_SCRIPTS)/$(1).tcl"
 	@start=$$(date +%s); \
 	$(TOP_ENV) $(2) $(OPENROAD) -no_init -no_splash -exit $(TOP_SCRIPTS)/$(1).tcl \
-	    > $(TOP_LOGS)/$(1).log 2>&1 || { tail -20 $(TOP_LOGS)/$(1).log; exit 1; }; \
-	echo "top $(1): $$(( $$(date +%s) - start )) s"
+	    > $(TOP_LOGS)/$(1)$(3).log 2>&1 || { tail -20 $(TOP_LOGS)/$(1)$(3).log; exit 1; }; \
+	echo "top $(1)$(3): $$(( $$(date +%s) - start )) s"
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-ir top-scan top-cts top-grt top-route top-eco \
@@ -129,18 +129,25 @@ $(TOP_DIR)/6_3_eco.stamp: $(TOP_DIR)/6_2_route.stamp FORCE
 
 $(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/6_3_eco.stamp $(TOP_DIR)/6_2_route.odb
 	$(call top_openroad,eco_extract)
-	$(call top_openroad,eco)
+	$(call top_openroad,eco,ECO_MODE=func,_func)
 
-top-eco: $(TOP_DIR)/6_3_eco.odb
+# Hold repair of the shift mode on the func ECO's result
+$(TOP_DIR)/6_4_eco_shift.stamp: $(TOP_DIR)/6_3_eco.stamp FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/6_3_eco.stamp)
+
+$(TOP_DIR)/6_4_eco_shift.odb: $(TOP_DIR)/6_4_eco_shift.stamp $(TOP_DIR)/6_3_eco.odb
+	$(call top_openroad,eco,ECO_MODE=shift,_shift)
+
+top-eco: $(TOP_DIR)/6_4_eco_shift.odb
 
 # Fill, final database, DEF, netlist and parasitics, then the GDS with the
 # lane's layout merged in
 TOP_LANE_GDS := $(LANE_VIEW_DIR)/final.gds
 
-$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/6_3_eco.stamp FORCE
-	$(call content_stamp,$@,$(TOP_DIR)/6_3_eco.stamp $(TOP_SCRIPTS)/final.tcl $(TOP_COMMON) $(TOP_SDC))
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/6_4_eco_shift.stamp FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/6_4_eco_shift.stamp $(TOP_SCRIPTS)/final.tcl $(TOP_COMMON) $(TOP_SDC))
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp $(TOP_DIR)/6_3_eco.odb
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp $(TOP_DIR)/6_4_eco_shift.odb
 	$(call top_openroad,final)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/6_final.odb $(TOP_SCRIPTS)/stream.py $(TOP_LANE_GDS) $(LANE_VIEW_DIR)/$(LANE).lef

@@ -8,6 +8,13 @@ load_stage_corners $stage_dir/4_2_scan.odb {SS FF}
 read_top_sdc constraints/trc_top_func.sdc
 set_flow_rc
 
+# The tree's nets that drive its own cells run on M4 to M7 (routing.tcl),
+# along the spine on M4 and M6. Estimated on M5, the lane trunk reached
+# the lanes at 275 ps in this stage and at 237 to 249 ps on the global
+# route's parasitics of a probe that routed them on M5 to M8 (run record
+# top_route), so this stage estimates them on M6.
+set_wire_rc -clock -layer M6
+
 set block      [ord::get_db_block]
 set database   [ord::get_db]
 set dbu        [$block getDbUnitsPerMicron]
@@ -320,6 +327,48 @@ foreach size {4 8 12f} {
 clock_tree_synthesis -root_buf [lindex $tree_buffers end] -buf_list $tree_buffers \
     -sink_clustering_enable -apply_ndr none
 
+# The tree builder leaves some leaf buffers far from the registers that they
+# drive: in the regional copies of column 0, one stood 135 um east of its
+# nine tap FIFO registers, whose clock then arrived with a 162 ps slew and
+# 48 ps of wire, 75 ps after the mean of their group (run record
+# top_route). A leaf buffer, one that drives only clock pins of registers,
+# clock gates and SRAMs, moves to the centre of its loads when it stands
+# more than 15 um from it. Its input wire grows by as much, but is driven
+# by a tree buffer with few loads.
+proc centre_far_leaves {limit} {
+    set moved 0
+    foreach inst [$::block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            if {[[$term getMTerm] getName] ni {CLK clk}} {
+                set xs {}
+                break
+            }
+            lappend xs [expr {[[$term getBBox] xCenter] / double($::dbu)}]
+            lappend ys [expr {[[$term getBBox] yCenter] / double($::dbu)}]
+        }
+        if {[llength $xs] == 0} continue
+        set x [mean $xs]
+        set y [mean $ys]
+        set box [$inst getBBox]
+        set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+        set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$distance > $limit} {
+            $inst setLocation [um [expr {$x - [$box getDX] / 2.0 / $::dbu}]] [um [expr {$y - [$box getDY] / 2.0 / $::dbu}]]
+            incr moved
+        }
+    }
+    return $moved
+}
+puts "leaf buffers moved to their loads: [centre_far_leaves 15.0]"
+legalize
+
 set groups {}
 for {set phase 0} {$phase < $phases} {incr phase} {
     foreach kind {core link} {
@@ -392,7 +441,7 @@ legalize
 # arrival plus the lane's mean internal latency from its Liberty view. Each
 # register group is delayed at its mux input by a chain of small buffers.
 # If a group cannot be made early enough, the lane trunk is delayed first.
-# clk_link reaches only the tap FIFOs' write sides and is left as built.
+# The clk_link groups are balanced among themselves (below).
 set_propagated_clock [all_clocks]
 lassign [lane_internal_latency SS] lane_min lane_max
 set lane_latency [expr {($lane_min + $lane_max) / 2}]

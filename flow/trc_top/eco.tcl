@@ -1,20 +1,32 @@
 # ============================================================================
 # eco.tcl  Repair on the routed top with extracted parasitics
 # ============================================================================
+# Two passes, each in a session of its own, since a session holds the
+# constraints of one mode: func repairs design rules, setup and hold on the
+# routed database; shift then repairs hold alone on the result, between
+# registers of one phase, which func does not time (ECO_MODE).
 
 source $::env(FLOW_DIR)/trc_top/top.tcl
 source $::env(FLOW_DIR)/trc_top/routing.tcl
 
-load_stage_corners $stage_dir/6_2_route.odb {SS FF}
+set mode $::env(ECO_MODE)
+switch $mode {
+    func    { set source 6_2_route; set result 6_3_eco;       set prefix eco }
+    shift   { set source 6_3_eco;   set result 6_4_eco_shift; set prefix eco_shift }
+    default { error "ECO_MODE is func or shift, not $mode" }
+}
+
+load_stage_corners $stage_dir/$source.odb {SS FF}
 set clock_tree_built 1
-read_top_sdc constraints/trc_top_func.sdc
+read_top_sdc constraints/trc_top_$mode.sdc
 set_flow_rc
 
 set block [ord::get_db_block]
 
-# Parasitics extracted from the routed database (eco_extract.tcl)
+# Parasitics extracted from the routed database (eco_extract.tcl for the
+# func pass, the func pass's own extraction for the shift pass)
 foreach corner {SS FF} {
-    read_spef -corner $corner $stage_dir/6_2_route.spef
+    read_spef -corner $corner $stage_dir/$source.spef
 }
 
 # ----------------------------------------------------------------------------
@@ -44,12 +56,15 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# In func, on the extracted parasitics, at SS and FF together
+# On the extracted parasitics, at SS and FF together
 set_top_global_routing
 set_top_horizontal_reserve
+set_top_clock_layers
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+if {$mode eq "func"} {
+    repair_design
+    repair_timing -setup -repair_tns 100 -skip_buffer_removal
+}
 repair_timing -hold -hold_margin 8 -skip_buffer_removal
 
 # Only new and resized cells move in legalization
@@ -80,7 +95,7 @@ foreach net [$block getNets] {
         odb::dbWire_destroy $wire
     }
 }
-puts "ECO nets changed: $changed"
+puts "ECO ($mode) nets changed: $changed"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
@@ -90,14 +105,14 @@ if {$changed > 0} {
     set_thread_count 8
     set_routing_layers -signal $top_min_layer-$top_max_layer -clock $top_min_layer-$top_max_layer
     detailed_route \
-        -output_drc           $report_dir/eco_drc.rpt \
+        -output_drc           $report_dir/${prefix}_drc.rpt \
         -drc_report_iter_step 5 \
         -verbose 1
     set_thread_count $threads
 
     set violations 0
-    if {[file exists $report_dir/eco_drc.rpt]} {
-        set channel [open $report_dir/eco_drc.rpt]
+    if {[file exists $report_dir/${prefix}_drc.rpt]} {
+        set channel [open $report_dir/${prefix}_drc.rpt]
         foreach line [split [read $channel] "\n"] {
             if {[string match "violation type:*" $line]} {
                 incr violations
@@ -105,26 +120,26 @@ if {$changed > 0} {
         }
         close $channel
     }
-    puts "router violations after ECO: $violations"
+    puts "router violations after ECO ($mode): $violations"
     if {$violations > 0} {
-        write_db $stage_dir/6_3_eco_violations.odb
-        error "the ECO route left $violations violations, see $report_dir/eco_drc.rpt"
+        write_db $stage_dir/${result}_violations.odb
+        error "the ECO route left $violations violations, see $report_dir/${prefix}_drc.rpt"
     }
 }
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-write_db $stage_dir/6_3_eco.odb
+write_db $stage_dir/$result.odb
 
 # Extraction last, since it drops the router's patches in memory
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/6_3_eco.spef
+write_spef $stage_dir/$result.spef
 foreach corner {SS FF} {
-    read_spef -corner $corner $stage_dir/6_3_eco.spef
+    read_spef -corner $corner $stage_dir/$result.spef
 }
-report_top_figures $report_dir/eco.txt
-report_top_timing $report_dir/eco_timing.txt
-report_top_corners $report_dir/eco_corners.txt
-report_top_clock $report_dir/eco_clock.txt
+report_top_figures $report_dir/$prefix.txt
+report_top_timing $report_dir/${prefix}_timing.txt
+report_top_corners $report_dir/${prefix}_corners.txt
+report_top_clock $report_dir/${prefix}_clock.txt

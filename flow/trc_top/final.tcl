@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/trc_top/top.tcl
 
-load_stage_corners $stage_dir/6_3_eco.odb {SS FF}
+load_stage_corners $stage_dir/6_4_eco_shift.odb {SS FF}
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -166,19 +166,20 @@ proc place_edge_pins {pins edge low high layers} {
         set offset   $::track_offset($layer)
         set pitch    $::track_pitch($layer)
         set position [expr {$low + ($index + 0.5) * $step}]
+        incr index
+        # North and south pins stand on M7 tracks clear of the straps
+        if {$edge in {top bottom}} {
+            place_m7_edge_pin $pin $edge $position
+            continue
+        }
         set position [expr {round(($position - $offset) / $pitch) * $pitch + $offset}]
         switch $edge {
-            bottom { set location [list $position [expr {$::pin_length / 2}]]
-                     set size     [list 0.032 $::pin_length] }
-            top    { set location [list $position [expr {$::die_height - $::pin_length / 2}]]
-                     set size     [list 0.032 $::pin_length] }
             left   { set location [list [expr {$::pin_length / 2}] $position]
                      set size     [list $::pin_length 0.032] }
             right  { set location [list [expr {$::die_width - $::pin_length / 2}] $position]
                      set size     [list $::pin_length 0.032] }
         }
         place_pin -pin_name $pin -layer $layer -location $location -pin_size $size
-        incr index
     }
 }
 
@@ -187,12 +188,33 @@ proc centred_span {middle pins} {
     return [list [expr {$middle - $half}] [expr {$middle + $half}]]
 }
 
+# Each lane's chains over that lane, on the die edge that the lane touches,
+# each port at the x of the lane pin that it joins, so that its net runs
+# straight across the lane on M7. With the ports spread evenly over the
+# lane and a port buffer in the spine, the global router took a jog at the
+# die edge and then ran the net on M5 across the lane, where M5 has no
+# tracks (run record top_backend_trial, section Global routing). These
+# ports are placed first, and take the free track nearest to their lane
+# pin that clears the M7 straps.
+set lane_chains 16
+foreach lane [lane_instances] {
+    set number [lane_number $lane]
+    set edge   [expr {$number < $columns ? "bottom" : "top"}]
+    for {set chain 0} {$chain < $lane_chains} {incr chain} {
+        set bit [expr {$number * $lane_chains + $chain}]
+        foreach kind {scan_in scan_out} {
+            set box [[$lane findITerm "$kind\[$chain\]"] getBBox]
+            set x   [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            place_m7_edge_pin "$kind\[$bit\]" $edge $x
+        }
+    }
+}
+
 # Coverage and the core clock, centred on the north edge
 set north_pins [get_ports {cov_* clk_core rst_core_n}]
 place_edge_pins $north_pins top {*}[centred_span $die_middle $north_pins] M7
 
 # Test controls and the top's own chains, centred on the south edge
-set lane_chains 16
 set top_chains  [expr {[llength [get_ports {scan_in[*]}]] - 8 * $lane_chains}]
 set south_pins  [get_ports {scan_clk test_mode scan_en}]
 for {set chain 0} {$chain < $top_chains} {incr chain} {
@@ -200,27 +222,6 @@ for {set chain 0} {$chain < $top_chains} {incr chain} {
     set south_pins [concat $south_pins [get_ports "scan_in\[$bit\] scan_out\[$bit\]"]]
 }
 place_edge_pins $south_pins bottom {*}[centred_span $die_middle $south_pins] M7
-
-# Each lane's chains over that lane, on the die edge that the lane touches,
-# each port at the x of the lane pin that it joins, so that its net runs
-# straight across the lane on M7. With the ports spread evenly over the
-# lane and a port buffer in the spine, the global router took a jog at the
-# die edge and then ran the net on M5 across the lane, where M5 has no
-# tracks (run record top_backend_trial, section Global routing).
-foreach lane [lane_instances] {
-    set number [lane_number $lane]
-    set edge   [expr {$number < $columns ? "bottom" : "top"}]
-    set y      [expr {$edge eq "bottom" ? $pin_length / 2 : $die_height - $pin_length / 2}]
-    for {set chain 0} {$chain < $lane_chains} {incr chain} {
-        set bit [expr {$number * $lane_chains + $chain}]
-        foreach kind {scan_in scan_out} {
-            set box [[$lane findITerm "$kind\[$chain\]"] getBBox]
-            set x   [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            set x   [expr {round(($x - $track_offset(M7)) / $track_pitch(M7)) * $track_pitch(M7) + $track_offset(M7)}]
-            place_pin -pin_name "$kind\[$bit\]" -layer M7 -location [list $x $y] -pin_size [list 0.032 $pin_length]
-        }
-    }
-}
 
 # Taps and the link clock along the whole west edge, defects along the
 # whole east edge, on M4 and M6 into the edge channels. Taps 0 to 3 take the

@@ -23,6 +23,7 @@ set_flow_rc
 # horizontal ones less (routing.tcl).
 set_top_global_routing
 set_top_horizontal_reserve
+set_top_clock_layers
 set congestion_file $report_dir/global_route_congestion.rpt
 file delete $congestion_file
 global_route -congestion_iterations 20 -congestion_report_file $congestion_file -allow_congestion -verbose

@@ -45,7 +45,8 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.5
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+    -pitch $m7_strap_pitch -offset $m7_strap_offset
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $mesh_spacing -pitch $mesh_pitch \
     -offset [pair_offset $first_row $m8_width]
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $mesh_spacing -pitch $mesh_pitch \
@@ -70,6 +71,65 @@ define_pdn_grid -name lane -macro -cells trc_lane -voltage_domains CORE \
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# No M5 strap at the west mouth of the central gap
+# ----------------------------------------------------------------------------
+# The spine's horizontal cut is busiest just west of the central gap, where
+# the coverage logic in the gap meets the spine: on the clock-tree database
+# of run record top_route, 675 nets crossed x = 352.5 um against 589 at
+# 340 um and 599 east of the gap at 374 um. An M5 strap pair stood there
+# and dropped a via stack to every M2 rail, whose M4 pads take M4 tracks
+# that the cut needs. The global router overflowed in that gcell column
+# and nowhere else, and the detailed router left 306 of its 432 violations
+# after its tenth pass within 1 um of it (same record). The pair's spine
+# segment goes with its vias and pads from M2 to M6; the rails there are
+# fed from the M5 columns 5.4 um to either side.
+proc via_layers {box} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+proc remove_spine_strap_column {x_low x_high y_low y_high} {
+    set block   [ord::get_db_block]
+    set removed 0
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box xMin] < $x_low || [$box xMax] > $x_high || [$box yMin] < $y_low || [$box yMax] > $y_high} continue
+                if {[$box isVia]} {
+                    set keep [expr {[via_layers $box] ni {{M2 M3} {M3 M4} {M4 M5} {M5 M6}}}]
+                } else {
+                    set keep [expr {[[$box getTechLayer] getName] ni {M3 M4 M5}}]
+                }
+                if {$keep} continue
+                odb::dbSBox_destroy $box
+                incr removed
+            }
+        }
+    }
+    return $removed
+}
+
+set south_lanes [lsort -real -index 0 [lmap lane [lane_instances] {
+    if {[lane_number $lane] >= 4} continue
+    list [ord::dbu_to_microns [[$lane getBBox] xMin]] [ord::dbu_to_microns [[$lane getBBox] xMax]] \
+        [ord::dbu_to_microns [[$lane getBBox] yMax]]
+}]]
+set north_edge [tcl::mathfunc::min {*}[lmap lane [lane_instances] {
+    if {[lane_number $lane] < 4} continue
+    ord::dbu_to_microns [[$lane getBBox] yMin]
+}]]
+lassign [lindex $south_lanes 1] -> gap_west spine_south
+set removed [remove_spine_strap_column [ord::microns_to_dbu [expr {$gap_west - 5.0}]] \
+    [ord::microns_to_dbu $gap_west] [ord::microns_to_dbu $spine_south] [ord::microns_to_dbu $north_edge]]
+puts "supply shapes removed at the central gap's west mouth: $removed"
+if {$removed == 0} {
+    error "no M5 strap found at the central gap's west mouth"
+}
 
 # ----------------------------------------------------------------------------
 # Checks and database

@@ -10,6 +10,7 @@ source $::env(FLOW_DIR)/trc_top/routing.tcl
 load_stage $::env(PROBE_DB) SS
 set_top_global_routing
 set_top_horizontal_reserve
+set_top_clock_layers
 
 set lanes [open $report_dir/route_probe_lanes.txt w]
 foreach lane [lane_instances] {

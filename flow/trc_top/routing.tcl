@@ -1,5 +1,5 @@
 # ============================================================================
-# routing.tcl  Horizontal track reserve of the top's global routing
+# routing.tcl  Clock layers and horizontal track reserve of the top's routing
 # ============================================================================
 # Every horizontal wire of the top runs in the 11.9 um spine, the edge
 # channels or the strips along the die edge, since the lanes own M2, M4 and
@@ -19,4 +19,17 @@ proc set_top_horizontal_reserve {} {
     set_global_routing_layer_adjustment M2 0.15
     set_global_routing_layer_adjustment M4 0.0
     set_global_routing_layer_adjustment M6 0.0
+}
+
+# Clock nets that drive the tree's own buffers, muxes and gates (the trunk
+# and the branches to each group) run on M4 to M7, at 12 to 20 ohm/um,
+# where M2 and M3 have 46 and 36. With every clock net on M2 to M7, the
+# global route's parasitics put the lane trunk at 352 to 379 ps against
+# 277 ps at the tree (run record top_global_route). On M5 to M7 their
+# horizontal runs had only M6, and the spine's cut just west of its centre
+# overflowed in 11 gcells (run record top_route). The router takes leaf
+# nets, which drive registers, on the signal range. Sourced after
+# set_top_global_routing (top.tcl).
+proc set_top_clock_layers {} {
+    set_routing_layers -signal $::top_min_layer-M8 -clock M4-M8
 }

@@ -210,57 +210,14 @@ for {set phase 0} {$phase < $phases} {incr phase} {
 # (run record top_global_route). The input buffer stands beside the head,
 # the output buffer beside the tail. A pin takes the M7 track nearest to
 # its flop that keeps two pitches from every other pin on that edge and
-# clears the M7 straps, which reach to 0.4 um of the north edge.
-set m7_offset   0.016
-set m7_pitch    0.064
-set pin_length  0.5
-set die_height  [expr {[[$block getDieArea] yMax] / double($dbu)}]
-set die_width   [expr {[[$block getDieArea] xMax] / double($dbu)}]
-array set edge_pins {bottom {} top {}}
-foreach bterm [$block getBTerms] {
-    set box [$bterm getBBox]
-    if {[$box yMin] == 0} {
-        lappend edge_pins(bottom) [expr {[$box xCenter] / double($dbu)}]
-    } elseif {[$box yMax] == [[$block getDieArea] yMax]} {
-        lappend edge_pins(top) [expr {[$box xCenter] / double($dbu)}]
-    }
-}
-
-# The M7 straps of the power grid (pdn.tcl): a VDD and a VSS strap of
-# 0.544 um, 0.544 um apart, every 10.8 um from 2.7 um
-proc clear_of_straps {x} {
-    set phase [expr {fmod($x - 2.7, 10.8)}]
-    if {$phase < 0} {
-        set phase [expr {$phase + 10.8}]
-    }
-    return [expr {$phase > 1.632 + 0.116 && $phase < 10.8 - 0.116}]
-}
+# clears the M7 straps (top.tcl).
+collect_edge_pins
+set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
 
 proc place_chain_pin {name inst} {
     lassign [$inst getLocation] x y
-    set x    [expr {$x / double($::dbu)}]
     set edge [expr {$y / double($::dbu) < $::die_height / 2 ? "bottom" : "top"}]
-    set base [expr {round(($x - $::m7_offset) / $::m7_pitch)}]
-    for {set step 0} {$step < 2000} {incr step} {
-        foreach sign {1 -1} {
-            set track [expr {($base + $sign * $step) * $::m7_pitch + $::m7_offset}]
-            if {$track < 1.0 || $track > $::die_width - 1.0 || ![clear_of_straps $track]} continue
-            set free 1
-            foreach other $::edge_pins($edge) {
-                if {abs($other - $track) < 2 * $::m7_pitch - 1e-6} {
-                    set free 0
-                    break
-                }
-            }
-            if {$free} {
-                set y [expr {$edge eq "bottom" ? $::pin_length / 2 : $::die_height - $::pin_length / 2}]
-                place_pin -pin_name $name -layer M7 -location [list $track $y] -pin_size [list 0.032 $::pin_length]
-                lappend ::edge_pins($edge) $track
-                return
-            }
-        }
-    }
-    error "no free M7 track on the $edge edge near $x um for $name"
+    place_m7_edge_pin $name $edge [expr {$x / double($::dbu)}]
 }
 
 set port_buffer [$database findMaster BUFx2[vt_suffix $vt_logic]]

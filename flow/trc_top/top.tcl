@@ -186,6 +186,86 @@ proc bump_sites {net} {
 }
 
 # ----------------------------------------------------------------------------
+# M7 straps and edge pins
+# ----------------------------------------------------------------------------
+# The grid's M7 straps (pdn.tcl) run in pairs of 0.544 um, 0.544 um apart,
+# every 10.8 um, from about 1.4 um above the south edge to about 0.7 um
+# under the north edge. pdngen centres the first strap of a pair on the offset.
+set m7_strap_width   0.544
+set m7_strap_spacing 0.544
+set m7_strap_pitch   10.8
+set m7_strap_offset  2.7
+set m7_track_offset  0.016
+set m7_track_pitch   0.064
+set edge_pin_length  0.5
+
+# A pin on the north or south edge is a 0.032 um wide M7 shape, and its net
+# leaves it straight down its M7 track: on a strap's column the strap's end
+# blocks it, and the M6 rails under the edge leave no way round. In the
+# routed top of run record top_global_route, 29 pins on strap columns kept
+# 83 of the detailed router's violations from the fifth pass on. A track
+# qualifies when it stays 0.1 um clear of both straps of the pair.
+proc m7_clear_of_straps {x} {
+    set low   [expr {$::m7_strap_offset - $::m7_strap_width / 2}]
+    set span  [expr {2 * $::m7_strap_width + $::m7_strap_spacing}]
+    set clear [expr {0.016 + 0.1}]
+    set phase [expr {fmod($x - $low, $::m7_strap_pitch)}]
+    if {$phase < 0} {
+        set phase [expr {$phase + $::m7_strap_pitch}]
+    }
+    return [expr {$phase > $span + $clear && $phase < $::m7_strap_pitch - $clear}]
+}
+
+# Tracks taken on each edge, filled by place_m7_edge_pin, or from the
+# database by collect_edge_pins
+array set edge_pin_tracks {bottom {} top {}}
+
+proc collect_edge_pins {} {
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    array set ::edge_pin_tracks {bottom {} top {}}
+    foreach bterm [$block getBTerms] {
+        if {[llength [$bterm getBPins]] == 0} continue
+        set box [$bterm getBBox]
+        if {[$box yMin] == [$die yMin]} {
+            lappend ::edge_pin_tracks(bottom) [ord::dbu_to_microns [$box xCenter]]
+        } elseif {[$box yMax] == [$die yMax]} {
+            lappend ::edge_pin_tracks(top) [ord::dbu_to_microns [$box xCenter]]
+        }
+    }
+}
+
+# Places a port on the M7 track nearest to x on the north or south edge
+# that clears the straps and keeps two pitches from every other pin there
+proc place_m7_edge_pin {name edge x} {
+    set die    [[ord::get_db_block] getDieArea]
+    set width  [ord::dbu_to_microns [$die xMax]]
+    set height [ord::dbu_to_microns [$die yMax]]
+    set base   [expr {round(($x - $::m7_track_offset) / $::m7_track_pitch)}]
+    for {set step 0} {$step < 2000} {incr step} {
+        foreach sign {1 -1} {
+            set track [expr {($base + $sign * $step) * $::m7_track_pitch + $::m7_track_offset}]
+            if {$track < 1.0 || $track > $width - 1.0 || ![m7_clear_of_straps $track]} continue
+            set free 1
+            foreach other $::edge_pin_tracks($edge) {
+                if {abs($other - $track) < 2 * $::m7_track_pitch - 1e-6} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                set y [expr {$edge eq "bottom" ? $::edge_pin_length / 2 : $height - $::edge_pin_length / 2}]
+                place_pin -pin_name $name -layer M7 -location [list $track $y] \
+                    -pin_size [list 0.032 $::edge_pin_length]
+                lappend ::edge_pin_tracks($edge) $track
+                return $track
+            }
+        }
+    }
+    error "no free M7 track on the $edge edge near $x um for $name"
+}
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 # The top routes signals and clocks on M2 to M7 and keeps M8 and M9 for the
@@ -201,7 +281,8 @@ set top_max_layer M7
 # top_global_route). M8 is therefore in the router's range with all its
 # capacity taken away, so that no net is routed there and M7 keeps its
 # tracks over the lanes. Every layer below keeps a quarter of its tracks
-# for the detailed router. The detailed router itself stops at M7.
+# for the detailed router but the horizontal ones (routing.tcl). The
+# detailed router itself stops at M7.
 proc set_top_global_routing {} {
     set_routing_layers -signal $::top_min_layer-M8 -clock $::top_min_layer-M8
     set_global_routing_layer_adjustment $::top_min_layer-$::top_max_layer 0.25
