@@ -24,16 +24,17 @@ the south edge and the pins on the north edge. The top after placement is in
 
 **The lane is signed off; the block is not.** `signoff run
 signoff/trc_lane.toml` gives SIGNOFF PASS on the lane built from commit
-fef7a99 (28 checks passed, 6 not applicable; record `lane_signoff`). The top
-now passes global routing: M7 is usable over the lanes, ports over the lanes
-reach them straight, the gap ends hold no cells and the spine keeps less
-track reserve, which took the overflow from about 20,000 to 3 gcells one
-track over (record `top_global_route`). Its detailed route was running when
-this state was committed (19,866 violations after its first pass, 508 after
-its tenth),
-so the top still has no routed database, no GDS, no hand-off views and no
-passing `signoff run`. The last full top run (scripts of commit e957e21)
-fails, since every layout and timing check finds no final database (record
+fef7a99 (28 checks passed, 6 not applicable; record `lane_signoff`). The
+top's detailed route of commit ce28444 stalled at 191 violations; 83 of them
+stood at 29 north-edge ports placed on M7 strap columns and most of the rest
+beside one M5 strap column at the spine's busiest cut (record `top_route`).
+Commit 261eaa6 places the edge pins clear of the straps, removes that
+column's spine segment, routes the tree's non-leaf nets on M4 to M7 and adds
+a shift-mode pass to the ECO; its global route has no overflow, and its
+detailed route was running when this state was committed, so the top still
+has no routed database, no GDS, no hand-off views and no passing `signoff
+run`. The last full top run (scripts of commit e957e21) fails, since every
+layout and timing check finds no final database (record
 `top_signoff_trial`). The gate-level shift simulation found a design fault,
 review finding N7, which commit 112fd1f fixes; the shift simulation then
 passes at both levels (record `shift_sim`).
