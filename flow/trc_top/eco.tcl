@@ -10,13 +10,17 @@ source $::env(FLOW_DIR)/trc_top/top.tcl
 source $::env(FLOW_DIR)/trc_top/routing.tcl
 
 set mode $::env(ECO_MODE)
+# The shift pass loads the fast corner alone: the shift phases are clocks
+# generated from scan_clk, and with both corners loaded a generated clock's
+# latency mixes them, so that hold repair would mend misses that no single
+# corner has.
 switch $mode {
-    func    { set source 6_2_route; set result 6_3_eco;       set prefix eco }
-    shift   { set source 6_3_eco;   set result 6_4_eco_shift; set prefix eco_shift }
+    func    { set source 6_2_route; set result 6_3_eco;       set prefix eco;       set corners {SS FF} }
+    shift   { set source 6_3_eco;   set result 6_4_eco_shift; set prefix eco_shift; set corners {FF} }
     default { error "ECO_MODE is func or shift, not $mode" }
 }
 
-load_stage_corners $stage_dir/$source.odb {SS FF}
+load_stage_corners $stage_dir/$source.odb $corners
 set clock_tree_built 1
 read_top_sdc constraints/trc_top_$mode.sdc
 set_flow_rc
@@ -25,7 +29,7 @@ set block [ord::get_db_block]
 
 # Parasitics extracted from the routed database (eco_extract.tcl for the
 # func pass, the func pass's own extraction for the shift pass)
-foreach corner {SS FF} {
+foreach corner $corners {
     read_spef -corner $corner $stage_dir/$source.spef
 }
 
@@ -136,7 +140,7 @@ write_db $stage_dir/$result.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/$result.spef
-foreach corner {SS FF} {
+foreach corner $corners {
     read_spef -corner $corner $stage_dir/$result.spef
 }
 report_top_figures $report_dir/$prefix.txt
