@@ -298,16 +298,16 @@ R11, S5  The own IR runs of both workloads exist for lane, top and flat, on
          not routed, so the flat run rests on the placed top's grid.
 R12      The lane's global route has no overflow and the lane passes
          sign-off.
-R13      Met on placement parasitics after the top's tree: with a copy of
-         each stagger mux in every region of its registers, flat
-         insertion is 568.1 ps and flat skew 66.8 ps at SS (run record
-         top_global_route). The flat check on the routed top's SPEF is
-         still to run.
-R15, N2  The top's global route leaves 3 gcells one track over in the
-         spine's centre, after M7 was made usable over the lanes, the
-         ports over lanes were left unbuffered, the gap ends lost their
-         rows and the horizontal track reserve was lowered (run record
-         top_global_route). The detailed route is the next check.
+R13      Open. Met on placement parasitics after the top's tree of commit
+         89b1c34 (568.1 ps, skew 66.8 ps). On the routed top of commit
+         261eaa6, extracted before the ECO, flat insertion is 616.4 ps and
+         flat skew 117.2 ps at SS: the trunk's west branch reaches lanes
+         0, 1, 6 and 7 at 306 to 312 ps, the east lanes at 274 ps (run
+         record top_route).
+R15, N2  The top's global route of commit 261eaa6 has no overflowing gcell
+         and its detailed route ends with no violation, after the edge pins
+         were moved off the M7 strap columns and the M5 strap column at
+         the spine's busiest cut was removed (run record top_route).
 N7       Fixed in commit 112fd1f, and the shift simulation of the top
          passes.
 ======== ==================================================================

@@ -35,4 +35,7 @@ shift simulation        112fd1f scan, both levels \        \          \      \  
 top GRT probes          b980b4e placement, GRT    \        \          \      3,906    \     \             top_global_route
 top, regional muxes     89b1c34 clock tree        +1.1     0          +6.7   \        \     5,486         top_global_route
 top GRT stage           ce28444 GRT               -71.6    -1,983     -79.7  3        \     5,478         top_global_route
+top route of ce28444    ce28444 route, stopped    \        \          \      3        191   \             top_route
+top GRT stage           261eaa6 GRT               -36.0    -884       -35.0  0        \     5,447         top_route
+top detailed route      261eaa6 route, extracted  -93.8    -7,383     -41.0  0        0     5,447         top_route
 ======================= ======= ================= ======== ========== ====== ======== ===== ============= ====================

@@ -130,3 +130,55 @@ Leaf buffers
     (``leafdist.tcl``). ``cts.tcl`` now moves such a leaf buffer to the
     centre of its loads before the groups are balanced (11 moved on the
     tree of 261eaa6).
+
+Global route of commit 261eaa6
+------------------------------
+
+``make top-grt`` from the floorplan: placement WNS +34.9 ps, tree WNS
++10.8 ps (30,786 cells, 6.6% SLVT), global route with no overflowing gcell
+after its congestion iterations (M2 to M7 usage 4.7 to 22.9%). On the global
+route's parasitics: setup -36.0 ps SS, hold -17.8 ps SS and -35.0 ps FF; the
+lane pins at SS within 11.9 ps of each other, mean lane sink 526.8 ps, top
+registers 519.7 to 613.2 ps late, flat skew 99.4 ps
+(``global_route_clock.txt``).
+
+Detailed route of commit 261eaa6
+--------------------------------
+
+``make top-route`` (8 threads) took 1 h 45 min and ended with no violation:
+
+======= ========== ======= ========== ======= ==========
+pass    violations pass    violations pass    violations
+======= ========== ======= ========== ======= ==========
+initial 17,801     3       278        6       9
+1       3,751      4       61         7       9
+2       2,707      5       32         8       0
+======= ========== ======= ========== ======= ==========
+
+One worker of pass 5 searched alone for about 40 minutes while the other
+threads waited; the pass then finished normally. The routed database has
+470,313 um of wire and 414,611 vias.
+
+On its extracted parasitics (``make top-eco``, extraction step,
+``route_corners.txt`` and ``route_clock.txt``), before the ECO:
+
+=================================== ============= ============= ==========
+figure                              SS            FF            limit
+=================================== ============= ============= ==========
+worst setup                         -93.8 ps      +193.9 ps     0
+worst hold                          -40.3 ps      -41.0 ps      0
+lane pin arrival, late              274.1 to      \             294 ps
+                                    312.3 ps
+lane pin mismatch                   38.2 ps       33.3 ps       20 ps
+top registers, late                 532.7 to      324.0 to      \
+                                    616.4 ps      405.9 ps
+flat insertion, latest sink         616.4 ps      410.1 ps      595 ps
+flat skew, late arrivals            117.2 ps      86.1 ps       100 ps
+=================================== ============= ============= ==========
+
+The trunk's west branch comes out slower than the east: lanes 0, 1, 6 and
+7 at 306 to 312 ps, lanes 3 and 4 at 274 ps, where the tree stage's
+estimate had them within 0.4 ps. The tree stage estimates the trunk's wires
+as one layer, and the router takes M4 to M7 with detours around the
+spine's busy cut, so the estimate misses the routed trunk by up to 35 ps
+and the branches unevenly. Flat insertion and skew stay open.

@@ -30,10 +30,12 @@ stood at 29 north-edge ports placed on M7 strap columns and most of the rest
 beside one M5 strap column at the spine's busiest cut (record `top_route`).
 Commit 261eaa6 places the edge pins clear of the straps, removes that
 column's spine segment, routes the tree's non-leaf nets on M4 to M7 and adds
-a shift-mode pass to the ECO; its global route has no overflow, and its
-detailed route was running when this state was committed, so the top still
-has no routed database, no GDS, no hand-off views and no passing `signoff
-run`. The last full top run (scripts of commit e957e21) fails, since every
+a shift-mode pass to the ECO. Its global route has no overflow and its
+detailed route ends with no violation (1 h 45 min); on the extracted
+parasitics, before the ECO, setup is -93.8 ps at SS and hold -41.0 ps at
+FF, and flat insertion and skew read 616.4 ps and 117.2 ps. The ECO was
+running when this state was committed, so the top still has no GDS, no
+hand-off views and no passing `signoff run`. The last full top run (scripts of commit e957e21) fails, since every
 layout and timing check finds no final database (record
 `top_signoff_trial`). The gate-level shift simulation found a design fault,
 review finding N7, which commit 112fd1f fixes; the shift simulation then
@@ -44,7 +46,7 @@ passes at both levels (record `shift_sim`).
 change needs a reason from a report, a review or a failing test. The lane's
 RTL has not changed since its signed-off build.
 
-The figures come from commit fef7a99 for the lane and ce28444 for the top,
+The figures come from commit fef7a99 for the lane and 261eaa6 for the top,
 unless a row names another. Each names its run: a bench run (`+test=NAME`),
 a `signoff run`, a record in `runs/`, or one of the project's own checks.
 
@@ -60,14 +62,14 @@ a `signoff run`, a record in `runs/`, or one of the project's own checks.
 | lane static IR | 0.4% at the workload's power | 0.243% VDD, 0.277% VSS | `lane_signoff` | met |
 | lane insertion and skew shares | 255 ps (268 ps derated), 50 ps | 301.1 ps derated late at SS, skew 33.5 ps | `lane_eco` | insertion share missed, skew met |
 | top trunk, placement parasitics | 280 ps (294 ps derated), lanes within 20 ps | 276.2 to 277.8 ps, 1.7 ps apart after the tree (commit 89b1c34) | `top_global_route` | met on placement parasitics only |
-| flat insertion and skew | 595 ps and 100 ps | 568.1 ps and 66.8 ps at SS on placement parasitics after the tree (commit 89b1c34); 651.7 ps and 121.1 ps on the global route's parasitics, where the lane trunk reaches the lanes 75 to 100 ps later | `top_global_route` | open |
-| top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | 351.9 to 379.3 ps, 27.4 ps apart, on the global route's parasitics (277 ps, 1.7 ps apart, on placement parasitics) | `top_global_route` | open |
-| top routing | no overflow | 3 gcells one track over after 20 iterations; detailed route running at this commit | `top_global_route` | open |
-| top sign-off, flat timing | SIGNOFF PASS, no negative slack | setup -71.6 ps SS, hold -79.7 ps FF on the global route's parasitics before the ECO; no routed top yet | `top_global_route` | open |
+| flat insertion and skew | 595 ps and 100 ps | 616.4 ps and 117.2 ps at SS on the routed top's extracted parasitics before the ECO (commit 261eaa6); 584.5 ps and 109.1 ps on the tree stage's estimate | `top_route` | open |
+| top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | 274.1 to 312.3 ps, 38.2 ps apart, extracted from the routed top (commit 261eaa6), the west lanes latest | `top_route` | open |
+| top routing | no overflow, no router violation | no overflowing gcell; detailed route with no violation after 8 passes (commit 261eaa6) | `top_route` | met |
+| top sign-off, flat timing | SIGNOFF PASS, no negative slack | setup -93.8 ps SS, hold -41.0 ps FF on the routed top's extracted parasitics before the ECO (commit 261eaa6); ECO, GDS and `signoff run` not finished | `top_route` | open |
 | scan chains | at most 300 flops, within 10%, no phase over 30% | 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `scripts/check_chains.py` on both levels (`shift_sim`; the top's chains again on its scan database of commit b980b4e) | met |
 | shift simulation | every chain shifts, capture between loads | PASS at both levels: 164 chains, 40,117 flops loaded, captured and unloaded | `shift_sim` (commit 112fd1f); the top again on its scan database of commit b980b4e, with the chain ports over the chain ends: PASS | met |
 | `scan_en` multicycle of the flow constraints | a proof or a bench assertion | asserted by the shift bench at both levels, and seen failing with `clk_core` running through a shift | `shift_sim` | met |
-| SLVT share | at most 28% | lane 11.0% (ECO stage), top 6.3% after its tree (commit 89b1c34) | `lane_eco`, `top_global_route` | met |
+| SLVT share | at most 28% | lane 11.0% (ECO stage), top 6.6% after its tree (commit 261eaa6) | `lane_eco`, `top_route` | met |
 | static IR per rail, both workloads | lane 0.5%, top 2.5%, flat 3% at 1.25 times power | lane 0.403% dense, 0.100% shift; top 1.715% dense; flat 1.537% dense, 0.748% shift | `ir_workloads` (top and flat on the placed top) | met, top and flat to rerun when routed |
 | lane starting utilization | 53% | 52.9% | floorplan check (CI) | met |
 | top channels | at most 12 um | 11.84 to 11.91 um, spine 11.88 um | floorplan check (CI) | met |
@@ -124,19 +126,19 @@ neither wrapped nor repeated by these checks.
 Every miss of a check that runs stands in `signoff/pending` with its figure.
 Beyond those, the following are open:
 
-- the top's detailed route (running at this commit), its ECO on extracted
-  parasitics, which now carries all of the top's setup and hold repair,
-  final database, merged GDS, hand-off views and a `signoff run`; the global
-  route hands 3 gcells one track over to the detailed router, against the
-  rule of routing only a global route without overflow, since each further
-  congestion iteration took one to two minutes;
-- the hold repair of the shift mode, which the global-route stage did and
-  which the ECO, timing func only, does not yet do;
-- the lane trunk's layers: on the global route's parasitics the trunk
-  reaches the lanes at 352 to 379 ps, past its 294 ps share, and flat
-  insertion and skew read 651.7 ps and 121.1 ps; the trunk needs a layer
-  range of its own on the upper layers, and the tree stage the same
-  estimate;
+- the top's ECO on extracted parasitics (func, then shift for hold),
+  final database, merged GDS, hand-off views and a `signoff run`: the
+  detailed route of commit 261eaa6 ends with no violation, and the ECO was
+  running when this state was committed;
+- the shift-mode ECO pass is new and has not run to its end on the top;
+  a trial of its repair on the global route's database at FF found 613
+  shift hold misses (placement parasitics);
+- flat insertion and skew: 616.4 ps and 117.2 ps at SS on the routed top
+  before the ECO, against 595 ps and 100 ps; the trunk's non-leaf nets now
+  run on M4 to M7, but the routed trunk's west branch reaches its lanes
+  38 ps after the east one, where the tree stage's estimate had them
+  0.4 ps apart (record `top_route`); the tree stage needs the routed
+  trunk's delays, or a trunk built on fixed tracks;
 - the top's placement is not fenced, so the tap FIFOs and the coverage
   FIFOs stand where their connections pull them, not in the order along
   the spine that the specification plans;
