@@ -38,6 +38,12 @@ endef
 .PHONY: top-synth top-floorplan top-pdn top-place top-ir top-scan top-cts top-grt top-route top-eco \
         top-final top-clean
 
+# The lane's timing views come with its abstract (Makefile, lane-abstract)
+ifeq ($(LANE_VIEW_DIR),$(LANE_DIR))
+$(LANE_DIR)/$(LANE)_%.lib: $(LANE_DIR)/$(LANE).lef
+	@test -f $@ || { echo "missing lane view $@"; exit 1; }
+endif
+
 # Synthesis
 $(TOP_DIR)/1_synth.stamp: FORCE
 	$(call content_stamp,$@,$(TOP_RTL) $(TOP_LANE_RTL) $(TOP_SCRIPTS)/synth.tcl $(FLOW_DIR)/common.tcl,$(PLATFORM_DIR))
@@ -55,7 +61,7 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.stamp $(LIB_STAMP)
 top-synth: $(TOP_DIR)/1_synth.v
 
 # Floorplan
-$(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/1_synth.stamp FORCE
+$(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/1_synth.stamp $(TOP_LANE_VIEWS) FORCE
 	$(call content_stamp,$@,$(TOP_DIR)/1_synth.stamp $(TOP_SCRIPTS)/floorplan.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_LANE_VIEWS))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.stamp $(TOP_DIR)/1_synth.v
