@@ -64,7 +64,13 @@ foreach inst [$block getInsts] {
 set_top_global_routing
 set_top_horizontal_reserve
 set_top_clock_layers
-global_route -start_incremental
+# The incremental router takes the global route stage's bounds: 20
+# congestion iterations and congestion allowed, as the detailed router
+# clears a few gcells over. With the command's defaults (50 iterations, no
+# congestion allowed) the end of an ECO of 2,639 changed nets ran its maze
+# stage alone for over 30 minutes without finishing (run record top_route).
+set incremental_bounds [list -congestion_iterations 20 -allow_congestion]
+global_route -start_incremental {*}$incremental_bounds
 if {$mode eq "func"} {
     repair_design
     repair_timing -setup -repair_tns 100 -skip_buffer_removal
@@ -100,7 +106,8 @@ foreach net [$block getNets] {
     }
 }
 puts "ECO ($mode) nets changed: $changed"
-global_route -end_incremental
+global_route -end_incremental {*}$incremental_bounds -verbose \
+    -congestion_report_file $report_dir/${prefix}_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed routing of the changed nets
