@@ -131,7 +131,7 @@ top-route: $(TOP_DIR)/6_2_route.odb
 
 # Repair on the routed database with extracted parasitics
 $(TOP_DIR)/6_3_eco.stamp: $(TOP_DIR)/6_2_route.stamp FORCE
-	$(call content_stamp,$@,$(TOP_DIR)/6_2_route.stamp $(TOP_SCRIPTS)/eco_extract.tcl $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/routing.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call content_stamp,$@,$(TOP_DIR)/6_2_route.stamp $(TOP_SCRIPTS)/eco_extract.tcl $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/clock_balance.tcl $(TOP_SCRIPTS)/routing.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/6_3_eco.stamp $(TOP_DIR)/6_2_route.odb
 	$(call top_openroad,eco_extract)

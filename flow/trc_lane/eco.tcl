@@ -44,10 +44,12 @@ foreach inst [$block getInsts] {
 # Repair
 # ----------------------------------------------------------------------------
 # Hold keeps 8 ps at FF, because hold inside the lane reads 4 to 6 ps worse
-# in flat timing of the top than alone.
+# in flat timing of the top than alone. Setup keeps 5 ps at SS: the changed
+# nets' estimate is read before they are routed, and a repair to +0.04 ps
+# read -1.8 ps once routed and extracted (run record lane_eco).
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -max_utilization 75 -skip_buffer_removal
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75 -skip_buffer_removal
 repair_timing -hold -hold_margin 8 -max_utilization 75 -skip_buffer_removal
 
 # Only new and resized cells move in legalization

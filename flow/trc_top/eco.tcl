@@ -2,7 +2,8 @@
 # eco.tcl  Repair on the routed top with extracted parasitics
 # ============================================================================
 # Two passes, each in a session of its own, since a session holds the
-# constraints of one mode: func repairs design rules, setup and hold on the
+# constraints of one mode: func balances clk_core on the routed arrivals
+# (clock_balance.tcl), then repairs design rules, setup and hold on the
 # routed database; shift then repairs hold alone on the result, between
 # registers of one phase, which func does not time (ECO_MODE).
 
@@ -72,6 +73,10 @@ set_top_clock_layers
 set incremental_bounds [list -congestion_iterations 20 -allow_congestion]
 global_route -start_incremental {*}$incremental_bounds
 if {$mode eq "func"} {
+    # The clock first, on the routed arrivals (clock_balance.tcl), so that
+    # the repair sees the balanced tree
+    source $::env(FLOW_DIR)/trc_top/clock_balance.tcl
+    clock_balance::run $report_dir/${prefix}_clock_balance.txt
     repair_design
     repair_timing -setup -repair_tns 100 -skip_buffer_removal
 }
