@@ -46,10 +46,13 @@ foreach inst [$block getInsts] {
 # Hold keeps 8 ps at FF, because hold inside the lane reads 4 to 6 ps worse
 # in flat timing of the top than alone. Setup keeps 5 ps at SS: the changed
 # nets' estimate is read before they are routed, and a repair to +0.04 ps
-# read -1.8 ps once routed and extracted (run record lane_eco).
+# read -1.8 ps once routed and extracted (run record lane_eco). With that
+# margin, rebuffering stops on a net whose incremental global route lost a
+# pin (RSZ-0074), so setup is repaired by sizing, Vt swaps, pin swaps and
+# cloning only.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75 -skip_buffer_removal
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin 8 -max_utilization 75 -skip_buffer_removal
 
 # Only new and resized cells move in legalization
