@@ -78,3 +78,35 @@ builder's latency balancing puts ahead of the ungated branches (six in a row
 on the register tree, about 87 ps at SS) to match the branches behind clock
 gates. The binding limit is the flat one, 595 ps from the ``clk_core`` port,
 which leaves the top's trunk 294 ps with the derate.
+
+Rebuild on a second machine (commits 90818ad to 0b7fa23)
+----------------------------------------------------------
+
+An empty build folder rebuilt the lane from the same scripts and RTL at the
+same thread counts (``make top-final`` of commit 90818ad). The chain map
+came out the same as the committed one, but the tree and the routes did
+not, and the figures differ from the signed-off build of fef7a99:
+
+=================== =========== =========== ==================
+stage               SS setup    FF hold     build
+=================== =========== =========== ==================
+detailed route      -4.0 ps     -2.3 ps     90818ad
+ECO                 -1.8 ps     +4.8 ps     90818ad
+ECO                 +3.1 ps     +4.8 ps     0b7fa23 and later
+=================== =========== =========== ==================
+
+Runs repeat exactly at a fixed thread count on one machine; across
+machines they need not. The ECO of 90818ad repaired setup to +0.037 ps on
+the estimate of its changed nets, which read -1.8 ps once they were routed
+and extracted (``u_solver.product[190]_reg``). The ECO now repairs setup
+with a 5 ps margin. With that margin the first try stopped on RSZ-0074 (a
+net whose incremental global route lost a pin, inside rebuffering), so
+setup is repaired without buffering: 35 Vt swaps and 8 pin swaps took the
+estimate to +5.3 ps, and 79 hold buffers followed; 250 nets were routed
+again with no violation, and the final database reads +3.1 ps at SS and
++4.8 ps of hold at FF (``final_corners.txt``). The tree reads 267.6 to
+301.6 ps late at SS, skew 34.0 ps (``final_clock.txt``).
+
+``signoff run signoff/trc_lane.toml --record`` on this build (commit
+0b7fa23): SIGNOFF PASS, 28 checks passed and 6 not applicable; setup
++0.0031 ns, hold +0.0081 ns, 32.892 mW, 209,580 um of wire.
