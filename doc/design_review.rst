@@ -299,13 +299,16 @@ R11, S5  The own IR runs of both workloads exist for lane, top and flat, on
 R12      The lane's global route has no overflow and the lane passes
          sign-off.
 R13      Open. Met on placement parasitics after the top's tree of commit
-         89b1c34 (568.1 ps, skew 66.8 ps). On the routed top of commit
-         261eaa6, extracted before the ECO, flat insertion is 616.4 ps and
-         flat skew 117.2 ps at SS: the trunk's west branch reaches lanes
-         0, 1, 6 and 7 at 306 to 312 ps, the east lanes at 274 ps (run
-         record top_route).
-R15, N2  The top's global route of commit 261eaa6 has no overflowing gcell
-         and its detailed route ends with no violation, after the edge pins
+         89b1c34 (568.1 ps, skew 66.8 ps). On the routed top of the build
+         of 62c4e30, extracted before the ECO, flat insertion is 631.3 ps
+         and flat skew 120.2 ps at SS: the trunk's west lanes come 22.4 ps
+         after the east ones, and far leaf buffers and the routed wires
+         spread the register groups. The ECO's clock balance on the routed
+         arrivals aims at 590 ps and 95 ps; its routed result is not yet
+         extracted (run record top_eco).
+R15, N2  The top's global routes of commit 261eaa6 and of the build of
+         62c4e30 have no overflowing gcell and their detailed routes end
+         with no violation, after the edge pins
          were moved off the M7 strap columns and the M5 strap column at
          the spine's busiest cut was removed (run record top_route).
 N7       Fixed in commit 112fd1f, and the shift simulation of the top

@@ -7,14 +7,15 @@ IR_SCRIPTS   := $(FLOW_DIR)/ir
 IR_LOGS      := $(IR_DIR)/logs
 VERILATOR    ?= verilator
 
-# The lane's final views and the top's latest database; another folder of
-# lane views can stand in while the lane is rebuilt
+# The lane's final views and the top's final database with its extracted
+# parasitics; another folder of lane views, or another top database, can
+# stand in
 IR_LANE_VIEWS   ?= $(LANE_DIR)
 IR_LANE_DB      ?= $(firstword $(wildcard $(IR_LANE_VIEWS)/6_final.odb) $(IR_LANE_VIEWS)/6_final.def)
 IR_LANE_SPEF    ?= $(IR_LANE_VIEWS)/6_final.spef
 IR_LANE_NETLIST ?= $(IR_LANE_VIEWS)/6_final.v
-IR_TOP_DB       ?= $(TOP_DIR)/4_place.odb
-IR_TOP_SPEF     ?=
+IR_TOP_DB       ?= $(TOP_DIR)/6_final.odb
+IR_TOP_SPEF     ?= $(TOP_DIR)/6_final.spef
 
 IR_ENV        = FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD_DIR) STAGE_DIR=$(TOP_DIR) REPORT_DIR=$(IR_DIR)/top \
                 LANE_VIEW_DIR=$(LANE_VIEW_DIR)

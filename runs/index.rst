@@ -38,4 +38,8 @@ top GRT stage           ce28444 GRT               -71.6    -1,983     -79.7  3  
 top route of ce28444    ce28444 route, stopped    \        \          \      3        191   \             top_route
 top GRT stage           261eaa6 GRT               -36.0    -884       -35.0  0        \     5,447         top_route
 top detailed route      261eaa6 route, extracted  -93.8    -7,383     -41.0  0        0     5,447         top_route
+lane rebuild, ECO       90818ad GDS, ECO          -1.8     -1.9       +4.8   0        0     \             lane_eco
+lane rebuild, sign-off  0b7fa23 SIGNOFF PASS      +3.1     0          +8.1   0        0     4,702         lane_eco
+top GRT stage           62c4e30 GRT               -45.1    -2,350     -35.1  0        \     5,442         top_eco
+top detailed route      62c4e30 route, extracted  -96.9    -9,317     -52.1  0        0     5,442         top_eco
 ======================= ======= ================= ======== ========== ====== ======== ===== ============= ====================

@@ -249,12 +249,17 @@ proc clock_balance::run {report} {
     set channel [open $report w]
     puts $channel "clk_core balance on the routed parasitics at $corner (flow/trc_top/clock_balance.tcl)"
 
-    # The delay step, read across the tree's own delay buffers
+    # Arrivals are found only once timing is updated
+    sta::worst_slack_cmd max
+
+    # The delay step, read across the tree's own delay buffers on clk_core
+    # (those of the clk_link groups carry another clock)
     set steps {}
     foreach inst [$::block getInsts] {
-        if {[string match clock_delay_* [$inst getName]] && [llength $steps] < 40} {
-            lappend steps [expr {[late [$inst getName]/Y] - [late [$inst getName]/A]}]
-        }
+        if {![string match clock_delay_* [$inst getName]] || [llength $steps] >= 40} continue
+        set output [rising_arrivals [$inst getName]/Y]
+        if {![dict exists $output [list $::clock_balance::clock $corner] max]} continue
+        lappend steps [expr {[late [$inst getName]/Y] - [late [$inst getName]/A]}]
     }
     if {[llength $steps] == 0} {
         error "clock balance: no delay buffer of the tree to read the step from"
@@ -265,6 +270,7 @@ proc clock_balance::run {report} {
     set copies [split_far_leaves $channel $::clock_balance::leaf_limit]
     puts $channel "leaf copies: $copies"
 
+    sta::worst_slack_cmd max
     lassign [lane_internal_latency $corner] lane_min lane_max
     set lane_mid [expr {($lane_min + $lane_max) / 2}]
 

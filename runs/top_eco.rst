@@ -1,0 +1,122 @@
+.. ============================================================================
+.. top_eco.rst  Top: clock balance on the routed arrivals, ECO, final
+.. ============================================================================
+
+Top: clock balance on the routed arrivals, the ECO and the final database
+==========================================================================
+
+This record follows the top from its detailed route to the final database
+and its sign-off, on a second machine with an empty build folder. Each
+figure names the build it comes from.
+
+Where the clock's late sinks stood
+----------------------------------
+
+``make top-final`` of commit 90818ad (scripts of 261eaa6 with the make
+fix) rebuilt the lane and the top from an empty folder. Its global route
+read, on the global route's parasitics at SS, lane pins at 273.9 to
+317.1 ps (the west columns latest), flat insertion 625.4 ps and flat skew
+126.3 ps (``global_route_clock.txt``). Two probes read that database:
+
+Trunk guides (``trunk_guides.tcl``, the guides of each trunk net by layer)
+    Of the trunk's segments, the one from the centre west
+    (``clock_trunk_west_0``, x = 363 to 274 um) took 70 ps where its east
+    mirror took 41 ps. Its guides ran 62 um on M4, 49 um on M5 and 22 um on
+    M6 and dropped to M2 and M3, over a band 15 um high: the router zigzags
+    it between layers through the spine's busiest cut at x = 352 um. Its
+    mirror ran 75 um on M6 in a band 5 um high.
+
+Late and early registers (``clock_detail.tcl``, every top register with
+its leaf buffer and stagger mux)
+    The latest registers, at 611 to 625 ps, were nine tap FIFO registers
+    of tap 1 at x = 20 um, driven by a leaf buffer at x = 156 um together
+    with one of the tree builder's dummy loads (``clkload165``). The tree
+    stage's move of far leaf buffers skipped that leaf, since it counts
+    only register loads. The register groups below the stagger muxes and
+    their copies had means from 537.8 to 597.6 ps, and every group had 2
+    to 9 delay buffers in front of its mux, 17.5 ps each.
+
+The clock balance step
+----------------------
+
+``flow/trc_top/clock_balance.tcl`` runs first in the ECO's func pass, on
+the routed database's extracted parasitics at SS, before any timing
+repair:
+
+1. A register more than 40 um from its leaf buffer gets a copy of that
+   buffer beside it, on the leaf's input net (dummy loads stay).
+2. A column of lanes whose pins arrive more than 10 ps before the latest
+   column gets whole delay steps in front of its two lane pins.
+3. Each register group moves by whole delay steps towards the mean lane
+   sink plus the tree stage's 25 ps top bias, by removing delay buffers
+   from the mux end of its chain or adding some there, as far as its
+   latest register stays at or below 590 ps and its earliest at or above
+   495 ps (the flat insertion limit of 595 ps and skew limit of 100 ps,
+   less 5 ps each).
+
+The changed nets are routed again with the ECO's other changes. A test of
+the step on the global route database of 90818ad, on placement
+parasitics (``cb_test.tcl``, which reports the clock before and after),
+made 13 leaf copies, added 5 delay buffers and removed 5, and took the
+latest top register from 624.3 to 586.9 ps and the flat skew from 123.9
+to 86.6 ps. On placement parasitics the lane pins are within 0.9 ps of
+each other, so the test added no lane delay.
+
+The build of commit 62c4e30
+---------------------------
+
+``make top-final`` rebuilt the lane's ECO and views (commit 0b7fa23, record
+``lane_eco``) and the top from its floorplan on them.
+
+Global route
+    No overflowing gcell after the congestion iterations. On the global
+    route's parasitics, setup -45.1 ps at SS and hold -34.7 ps at SS and
+    -35.1 ps at FF; lane pins 278.8 to 302.6 ps late at SS, flat insertion
+    640.4 ps and flat skew 136.5 ps (``global_route_corners.txt``,
+    ``global_route_clock.txt``). On the tree stage's own estimate the lane
+    pins had been 1.0 ps apart, with flat insertion 596.9 ps and skew
+    128.4 ps (``cts_clock_repaired.txt``).
+
+Detailed route (8 threads)
+    1 h 11 min, 13 optimization passes, no violation at the end; 475,347 um
+    of wire and 424,040 vias. The router's counts after each pass were
+    18,721, 4,241, 3,146, 765, 338, 225, 179, 145, 92, 50, 8, 8, 7 and 0.
+    From pass 8 on, one worker searched alone for most of each pass, and
+    the violations of pass 5 (``route_drc.rpt-5.rpt``) stood between
+    x = 300 and 360 um in the spine, 117 of them at x = 350 to 360 um:
+    end-of-line keep-outs, shorts and spacing.
+
+Extracted, before the ECO (``route_corners.txt``, ``route_clock.txt``)
+
+    =================================== ============= ============= ==========
+    figure                              SS            FF            limit
+    =================================== ============= ============= ==========
+    worst setup                         -96.9 ps      +148.1 ps     0
+    worst hold                          -37.1 ps      -52.1 ps      0
+    lane pin arrival, late              285.9 to      203.6 to      294 ps
+                                        308.3 ps      223.7 ps
+    lane pin mismatch                   22.4 ps       \             20 ps
+    top registers, late                 520.0 to      323.2 to      \
+                                        631.3 ps      419.0 ps
+    flat insertion, latest sink         631.3 ps      \             595 ps
+    flat skew, late arrivals            120.2 ps      95.8 ps       100 ps
+    =================================== ============= ============= ==========
+
+The ECO's func pass
+    The clock balance step (``eco_clock_balance.txt``) read a delay step of
+    17.5 ps, made 9 leaf copies (among them 4 tap FIFO registers of tap 1
+    at x = 24 um, driven from x = 116 um), gave lane columns 2 and 3, whose
+    pins came 18.1 and 22.4 ps before the latest, one step each, and
+    moved the groups towards a mean of 579.8 ps within 495 to 590 ps: the
+    latest groups, the west copies of mux 1 (581.3 to 631.3 ps) and the
+    spine copy of mux 1 (579.4 to 622.2 ps), lost three and two steps. In
+    all 9 buffers were added and 7 removed. Timing repair then took setup
+    from -96.95 to +0.53 ps (44 cells resized, 3 buffers) and hold from
+    -51.7 to +8.0 ps with 1,335 hold buffers, all on the ECO's estimate of
+    the changed nets. 2,548 nets changed. The incremental global route,
+    now bounded as the global route stage is (20 congestion iterations,
+    congestion allowed), rerouted 2,358 nets in about a minute, where the
+    command's defaults had run its maze stage for over 30 minutes without
+    finishing on the build of 261eaa6. The ECO's detailed route started
+    from 9,254 violations and had 96 after its third pass; it was still
+    running when this record was written.

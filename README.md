@@ -23,31 +23,38 @@ the south edge and the pins on the north edge. The top after placement is in
 ## Status
 
 **The lane is signed off; the block is not.** `signoff run
-signoff/trc_lane.toml` gives SIGNOFF PASS on the lane built from commit
-fef7a99 (28 checks passed, 6 not applicable; record `lane_signoff`). The
-top's detailed route of commit ce28444 stalled at 191 violations; 83 of them
-stood at 29 north-edge ports placed on M7 strap columns and most of the rest
-beside one M5 strap column at the spine's busiest cut (record `top_route`).
-Commit 261eaa6 places the edge pins clear of the straps, removes that
-column's spine segment, routes the tree's non-leaf nets on M4 to M7 and adds
-a shift-mode pass to the ECO. Its global route has no overflow and its
-detailed route ends with no violation (1 h 45 min); on the extracted
-parasitics, before the ECO, setup is -93.8 ps at SS and hold -41.0 ps at
-FF, and flat insertion and skew read 616.4 ps and 117.2 ps. The ECO was
-running when this state was committed, so the top still has no GDS, no
-hand-off views and no passing `signoff run`. The last full top run (scripts of commit e957e21) fails, since every
-layout and timing check finds no final database (record
-`top_signoff_trial`). The gate-level shift simulation found a design fault,
-review finding N7, which commit 112fd1f fixes; the shift simulation then
-passes at both levels (record `shift_sim`).
+signoff/trc_lane.toml` gives SIGNOFF PASS on the lane rebuilt from an empty
+build folder at commit 0b7fa23 (28 checks passed, 6 not applicable; setup
++3.1 ps, hold +8.1 ps; record `lane_eco`). The lane of the earlier sign-off
+(commit fef7a99) did not rebuild to the same figures on a second machine,
+so its ECO now keeps a 5 ps setup margin.
+
+The top, rebuilt on that lane with the flow of commit 62c4e30, routes with
+no overflowing gcell and its detailed route ends with no violation after 13
+passes (1 h 11 min, 475,347 um of wire). On the extracted parasitics before
+the ECO, setup is -96.9 ps at SS and hold -52.1 ps at FF, flat insertion
+631.3 ps and flat skew 120.2 ps, with the west lanes' pins 22.4 ps after
+the east ones (record `top_eco`). The ECO's func pass now balances
+`clk_core` on the routed arrivals before it repairs timing: 9 far
+registers got a copy of their leaf buffer, the two east columns of lanes
+one delay step and the register groups moved by whole steps (9 added,
+7 removed); setup then repaired to +0.5 ps and hold to +8.0 ps on the
+ECO's estimate with 1,335 hold buffers. The ECO's detailed route was
+running when this state was committed, so the top still has no final
+database, GDS, hand-off views or `signoff run` of its own. The last full
+top run (scripts of commit e957e21) fails, since every layout and timing
+check finds no final database (record `top_signoff_trial`). The
+gate-level shift simulation found a design fault, review finding N7,
+which commit 112fd1f fixes; the shift simulation then passes at both
+levels (record `shift_sim`).
 
 **RTL freeze** is declared at commit 112fd1f, with the lane outline of
 166.482 x 105.840 um and the die outline of 725.328 x 223.830 um. A later RTL
 change needs a reason from a report, a review or a failing test. The lane's
 RTL has not changed since its signed-off build.
 
-The figures come from commit fef7a99 for the lane and 261eaa6 for the top,
-unless a row names another. Each names its run: a bench run (`+test=NAME`),
+The figures come from commit 0b7fa23 for the lane (its rebuild) and the
+build of 62c4e30 on that lane for the top, unless a row names another. Each names its run: a bench run (`+test=NAME`),
 a `signoff run`, a record in `runs/`, or one of the project's own checks.
 
 | target | limit | measured | run | state |
@@ -58,18 +65,18 @@ a `signoff run`, a record in `runs/`, or one of the project's own checks.
 | mutants | 26 of 30, 14 of 20 in control | both pass with 49 caught after the new bench tests; one survivor a level, each shown not visible at the top's ports | `signoff run --only bench,coverage,mutants` on commit 567110e | met |
 | coverage | 90% of lines and branches | lane 99.63% and 99.55%, top 99.72% and 99.66% | `signoff run --only coverage` (CI) | met |
 | four-state reset | no unknown control output | none unknown; the case without reset is seen to fail | `scripts/four_state.sh` (CI) | met |
-| lane sign-off | SIGNOFF PASS | PASS: setup +0.5 ps, hold +8.0 ps, DRC and LVS clean, 32.92 mW | `lane_signoff` (build of fef7a99) | met |
-| lane static IR | 0.4% at the workload's power | 0.243% VDD, 0.277% VSS | `lane_signoff` | met |
-| lane insertion and skew shares | 255 ps (268 ps derated), 50 ps | 301.1 ps derated late at SS, skew 33.5 ps | `lane_eco` | insertion share missed, skew met |
+| lane sign-off | SIGNOFF PASS | PASS: setup +3.1 ps, hold +8.1 ps, DRC and LVS clean, 32.89 mW | `signoff run` on the rebuild of 0b7fa23 (`lane_eco`) | met |
+| lane static IR | 0.4% at the workload's power | 0.242% VDD, 0.276% VSS | `signoff run` on the rebuild of 0b7fa23 | met |
+| lane insertion and skew shares | 255 ps (268 ps derated), 50 ps | 301.6 ps derated late at SS, skew 34.0 ps (rebuild of 0b7fa23) | `lane_eco` | insertion share missed, skew met |
 | top trunk, placement parasitics | 280 ps (294 ps derated), lanes within 20 ps | 276.2 to 277.8 ps, 1.7 ps apart after the tree (commit 89b1c34) | `top_global_route` | met on placement parasitics only |
-| flat insertion and skew | 595 ps and 100 ps | 616.4 ps and 117.2 ps at SS on the routed top's extracted parasitics before the ECO (commit 261eaa6); 584.5 ps and 109.1 ps on the tree stage's estimate | `top_route` | open |
-| top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | 274.1 to 312.3 ps, 38.2 ps apart, extracted from the routed top (commit 261eaa6), the west lanes latest | `top_route` | open |
-| top routing | no overflow, no router violation | no overflowing gcell; detailed route with no violation after 8 passes (commit 261eaa6) | `top_route` | met |
-| top sign-off, flat timing | SIGNOFF PASS, no negative slack | setup -93.8 ps SS, hold -41.0 ps FF on the routed top's extracted parasitics before the ECO (commit 261eaa6); ECO, GDS and `signoff run` not finished | `top_route` | open |
+| flat insertion and skew | 595 ps and 100 ps | 631.3 ps and 120.2 ps at SS on the routed top's extracted parasitics before the ECO (build of 62c4e30); the ECO's clock balance aims at 590 ps and at most 95 ps, its result not yet extracted | `top_eco` | open |
+| top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | 285.9 to 308.3 ps, 22.4 ps apart, extracted before the ECO (build of 62c4e30), the west lanes latest; the ECO delays the east columns one step | `top_eco` | open |
+| top routing | no overflow, no router violation | no overflowing gcell; detailed route with no violation after 13 passes (build of 62c4e30) | `top_eco` | met before the ECO |
+| top sign-off, flat timing | SIGNOFF PASS, no negative slack | setup -96.9 ps SS, hold -52.1 ps FF on the routed top's extracted parasitics before the ECO (build of 62c4e30); ECO, GDS and `signoff run` not finished | `top_eco` | open |
 | scan chains | at most 300 flops, within 10%, no phase over 30% | 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `scripts/check_chains.py` on both levels (`shift_sim`; the top's chains again on its scan database of commit b980b4e) | met |
 | shift simulation | every chain shifts, capture between loads | PASS at both levels: 164 chains, 40,117 flops loaded, captured and unloaded | `shift_sim` (commit 112fd1f); the top again on its scan database of commit b980b4e, with the chain ports over the chain ends: PASS | met |
 | `scan_en` multicycle of the flow constraints | a proof or a bench assertion | asserted by the shift bench at both levels, and seen failing with `clk_core` running through a shift | `shift_sim` | met |
-| SLVT share | at most 28% | lane 11.0% (ECO stage), top 6.6% after its tree (commit 261eaa6) | `lane_eco`, `top_route` | met |
+| SLVT share | at most 28% | lane 8.0% (final database of the rebuild of 0b7fa23), top 6.6% after its tree (build of 62c4e30) | `lane_eco`, `top_eco` | met |
 | static IR per rail, both workloads | lane 0.5%, top 2.5%, flat 3% at 1.25 times power | lane 0.403% dense, 0.100% shift; top 1.715% dense; flat 1.537% dense, 0.748% shift | `ir_workloads` (top and flat on the placed top) | met, top and flat to rerun when routed |
 | lane starting utilization | 53% | 52.9% | floorplan check (CI) | met |
 | top channels | at most 12 um | 11.84 to 11.91 um, spine 11.88 um | floorplan check (CI) | met |
@@ -128,21 +135,21 @@ Beyond those, the following are open:
 
 - the top's ECO on extracted parasitics (func, then shift for hold),
   final database, merged GDS, hand-off views and a `signoff run`: the
-  detailed route of commit 261eaa6 ends with no violation, and the ECO was
-  running when this state was committed;
-- the shift-mode ECO pass is new and has not run to its end on the top;
-  a trial of its repair on the global route's database at FF found 613
-  shift hold misses (placement parasitics);
-- flat insertion and skew: 616.4 ps and 117.2 ps at SS on the routed top
-  before the ECO, against 595 ps and 100 ps; the trunk's non-leaf nets now
-  run on M4 to M7, but the routed trunk's west branch reaches its lanes
-  38 ps after the east one, where the tree stage's estimate had them
-  0.4 ps apart (record `top_route`); the tree stage needs the routed
-  trunk's delays, or a trunk built on fixed tracks;
+  func pass of the build of 62c4e30 was in its detailed route when this
+  state was committed (record `top_eco`);
+- the shift-mode ECO pass has not yet run to its end on the top;
+- flat insertion and skew: 631.3 ps and 120.2 ps at SS on the routed top
+  before the ECO, against 595 ps and 100 ps. The routed trunk's segment
+  west of the centre zigzags between M2 and M6 through the spine's busiest
+  cut, so the west lanes' pins arrive 22.4 ps after the east ones, and far
+  leaf buffers and the routed wires spread the register groups. The ECO's
+  clock balance step (`flow/trc_top/clock_balance.tcl`) is the third
+  attempt, after the regional mux copies and the clock layer range with
+  the M6 estimate; its routed result is not yet extracted;
 - the top's placement is not fenced, so the tap FIFOs and the coverage
   FIFOs stand where their connections pull them, not in the order along
   the spine that the specification plans;
-- the lane's insertion share, 301.1 ps derated against 268 ps, from the tree
+- the lane's insertion share, 301.6 ps derated against 268 ps, from the tree
   builder's latency balancing ahead of the ungated branches;
 - flat timing across the hierarchy, which needs the top's SPEF, and the
   top's shift simulation on its final netlist (it passes on the scan
