@@ -150,11 +150,16 @@ top-eco: $(TOP_DIR)/6_4_eco_shift.odb
 # lane's layout merged in
 TOP_LANE_GDS := $(LANE_VIEW_DIR)/final.gds
 
-$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/6_4_eco_shift.stamp FORCE
-	$(call content_stamp,$@,$(TOP_DIR)/6_4_eco_shift.stamp $(TOP_SCRIPTS)/final.tcl $(TOP_COMMON) $(TOP_SDC))
+# The final database follows the shift pass; TOP_FINAL_SOURCE=6_3_eco
+# builds it from the func pass alone, whose shift-mode hold is then
+# unrepaired
+TOP_FINAL_SOURCE ?= 6_4_eco_shift
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp $(TOP_DIR)/6_4_eco_shift.odb
-	$(call top_openroad,final)
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/$(TOP_FINAL_SOURCE).stamp FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/$(TOP_FINAL_SOURCE).stamp $(TOP_SCRIPTS)/final.tcl $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb
+	$(call top_openroad,final,FINAL_SOURCE=$(TOP_FINAL_SOURCE))
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/6_final.odb $(TOP_SCRIPTS)/stream.py $(TOP_LANE_GDS) $(LANE_VIEW_DIR)/$(LANE).lef
 	@echo "top stream: $(TOP_SCRIPTS)/stream.py"

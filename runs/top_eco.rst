@@ -117,6 +117,54 @@ The ECO's func pass
     now bounded as the global route stage is (20 congestion iterations,
     congestion allowed), rerouted 2,358 nets in about a minute, where the
     command's defaults had run its maze stage for over 30 minutes without
-    finishing on the build of 261eaa6. The ECO's detailed route started
-    from 9,254 violations and had 96 after its third pass; it was still
-    running when this record was written.
+    finishing on the build of 261eaa6. The ECO's detailed route had
+    9,254 violations after its first pass and none after seven more; the
+    func pass took 57 minutes in all (``eco_func.log``).
+
+Extracted, after the func pass (``eco_corners.txt``, ``eco_clock.txt``)
+
+    =================================== ============= ============= ==========
+    figure                              SS            FF            limit
+    =================================== ============= ============= ==========
+    worst setup                         -207.1 ps     +67.8 ps      0
+    worst hold                          -1.4 ps       -22.0 ps      0
+    lane pin arrival, late              303.3 to      \             294 ps
+                                        332.0 ps
+    lane pin mismatch                   28.7 ps       \             20 ps
+    top registers, late                 519.8 to      326.3 to      \
+                                        619.8 ps      406.5 ps
+    flat insertion, latest sink         619.8 ps      \             595 ps
+    flat skew, late arrivals            100.1 ps      80.2 ps       100 ps
+    =================================== ============= ============= ==========
+
+The clock balance took flat skew from 120.2 to 100.1 ps and the latest
+sink from 631.3 to 619.8 ps, short of both limits, and the func pass as a
+whole left setup far worse than it found it. Reading the reports:
+
+Lane delay
+    The east columns' pins came 39 to 42 ps later, not the one step of
+    17.5 ps that the step predicted, and the mismatch rose from 22.4 to
+    28.7 ps with the east lanes now latest. The step inserts the tree's
+    delay cell, a BUFx2, at the first lane pin, so that one small buffer
+    drives two lanes' clock pins and the wire between them after
+    legalization, where the step was read on buffers that drive one mux
+    input each. A lane's delay wants the trunk's own repeater, at the
+    column's end buffer.
+
+Setup at SS
+    The worst paths run from the coverage input ports to the coverage
+    split's beat registers (-207.1 ps at ``u_coverage_split.beat_user_reg``)
+    and from the top into lane 7's scan inputs. On the first, six hold
+    buffers in series take 370 ps at SS, some of them 18 fF and 150 ps of
+    slew away from the next, after legalization moved new cells up to
+    92.5 um in the spine (``eco_func.log``, DPL); and the register's
+    group had moved two steps earlier while the port budget, set against
+    the clock when the constraints were read at the start of the session,
+    stayed where it was. Repair read +0.53 ps of setup and +8.0 ps of hold
+    on its own estimate of those cells before legalization and routing.
+
+Hold
+    -22.0 ps at FF remains on scan inputs of the coverage FIFO of lane 6,
+    whose group moved one step later.
+
+The shift pass then ran on this database (646 hold misses found at FF).

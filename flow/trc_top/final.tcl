@@ -4,7 +4,10 @@
 
 source $::env(FLOW_DIR)/trc_top/top.tcl
 
-load_stage_corners $stage_dir/6_4_eco_shift.odb {SS FF}
+# The ECO's last pass, the shift pass unless make names another
+# (TOP_FINAL_SOURCE in flow/trc_top.mk)
+set final_source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "6_4_eco_shift"}]
+load_stage_corners $stage_dir/$final_source.odb {SS FF}
 
 # ----------------------------------------------------------------------------
 # Fill
