@@ -27,8 +27,14 @@ if {[file extension $database] eq ".def"} {
     read_db $database
 }
 set block [ord::get_db_block]
+# The netlist for the activity simulation leaves out the fillers of a final
+# database, as the final stage's netlist does, since they have no model
 if {$level eq "top"} {
-    write_verilog $output_dir/trc_top.v
+    set fillers {}
+    foreach vt $vt_flavors {
+        lappend fillers FILLER[vt_suffix $vt] FILLERxp5[vt_suffix $vt]
+    }
+    write_verilog -remove_cells $fillers $output_dir/trc_top.v
 }
 
 # ----------------------------------------------------------------------------
