@@ -20,7 +20,34 @@ foreach vt $vt_flavors {
     lappend fillers FILLER[vt_suffix $vt] FILLERxp5[vt_suffix $vt]
 }
 filler_placement $fillers
+
+# global_connect skips dont_touch cells (ODB-0383), and the stagger muxes'
+# regional copies, created dont_touch by the tree stage, would keep their
+# supply pins on no net (17 of them on the build of f5ea9dc). The mark is
+# lifted while the supplies are connected, and every supply pin is then
+# required to be on a net.
+set kept_insts {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend kept_insts $inst
+        $inst setDoNotTouch 0
+    }
+}
 global_connect
+foreach inst $kept_insts {
+    $inst setDoNotTouch 1
+}
+set unpowered {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+            lappend unpowered [$inst getName]/[[$term getMTerm] getName]
+        }
+    }
+}
+if {[llength $unpowered]} {
+    error "[llength $unpowered] supply pins on no net, first [lrange $unpowered 0 4]"
+}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
