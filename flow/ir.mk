@@ -86,6 +86,7 @@ $(IR_DIR)/sim/workload.saif: $(IR_DIR)/sim.stamp $(IR_DIR)/sim/cells.v
 $(IR_DIR)/shift_sim/shift.saif: $(IR_DIR)/sim.stamp $(IR_DIR)/sim/cells.v
 	@echo "ir shift activity: random-fill shift on the netlists"
 	@rm -rf $(IR_DIR)/shift_sim/obj
+	@mkdir -p $(IR_DIR)/shift_sim
 	$(IR_VERILATOR) --no-timing --Mdir $(IR_DIR)/shift_sim/obj --prefix Vshift --top-module trc_top -o shift \
 	    $(IR_SCRIPTS)/shift_main.cpp $(IR_SIM_MODELS) $(IR_NETLISTS) \
 	    > $(IR_LOGS)/shift_compile.log 2>&1 || { tail -20 $(IR_LOGS)/shift_compile.log; echo "FAIL ir shift compile"; exit 1; }
