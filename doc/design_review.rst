@@ -303,9 +303,9 @@ R13      Open. Met on placement parasitics after the top's tree of commit
          of 62c4e30, extracted before the ECO, flat insertion is 631.3 ps
          and flat skew 120.2 ps at SS: the trunk's west lanes come 22.4 ps
          after the east ones, and far leaf buffers and the routed wires
-         spread the register groups. The ECO's clock balance on the routed
-         arrivals aims at 590 ps and 95 ps; its routed result is not yet
-         extracted (run record top_eco).
+         spread the register groups. After the ECO's clock balance on the
+         routed arrivals, the flat check on the final database reads
+         625.1 ps and 105.3 ps (run record top_eco).
 R15, N2  The top's global routes of commit 261eaa6 and of the build of
          62c4e30 have no overflowing gcell and their detailed routes end
          with no violation, after the edge pins

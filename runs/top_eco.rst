@@ -168,3 +168,42 @@ Hold
     whose group moved one step later.
 
 The shift pass then ran on this database (646 hold misses found at FF).
+
+The final database of this state
+--------------------------------
+
+The shift pass of this build found 646 shift-mode hold misses at FF, the
+worst -231.7 ps at ``g_tap[0].u_tap_fifo.write_pointer[0]_reg/D``
+(``eco_shift.log``), and was stopped while it repaired them, for the
+session's time. ``make top-final TOP_FINAL_SOURCE=6_3_eco`` then built the
+fill, final database and merged GDS from the func pass alone, so that
+shift-mode hold is unrepaired in this state. The first final left the
+supply pins of the 17 regional copies of the stagger muxes on no net,
+since ``global_connect`` skips dont_touch cells (ODB-0383); the final stage
+now lifts the mark while it connects the supplies and stops on any supply
+pin left unconnected (commit 28bf78f). The flow's own figures on the final
+database (``final_corners.txt``, ``final_clock.txt``): setup -178.2 ps at
+SS and +85.6 ps at FF, hold -2.9 ps at SS and -22.0 ps at FF.
+
+The project's own checks on it (commit 28bf78f):
+
+``make clock-insertion`` (``scripts/clock_insertion.tcl``, flat, SS, 5% derate)
+    FAIL: insertion 625.1 ps against 595 ps, skew 105.3 ps against 100 ps;
+    top trunk to a lane pin 334.3 ps (294 ps share), lane pin to sink
+    290.9 ps (268 ps share), skew inside a lane 34.0 ps (50 ps, pass),
+    lane pin mismatch 28.5 ps (20 ps), top registers 74.0 ps from the mean
+    lane sink (30 ps). This run read the final database of the first final
+    (the same wires; only the supply connections differ).
+
+``make -k flat-timing`` (``scripts/flat_timing.tcl``, both netlists and SPEFs)
+    func and capture alike: SS setup -195.9 ps (298 endpoints, -134.8 ps
+    between registers), SS hold -1.4 ps, FF setup +39.9 ps, FF hold
+    -22.0 ps (163 endpoints). The shift runs are listed in the README.
+
+``make shift-sim-top`` on the final netlists
+    PASS: 164 chains, 40,117 flops loaded, shifted, captured and unloaded,
+    phases 0, 2, 4 and 6 ns apart.
+
+``make slvt-share check-chains-top``
+    PASS: lane 10.19%, top 6.46%, flat 9.82% of cells in SLVT (at most
+    28%); 164 chains of 227 to 247 flops, phases 24.8% to 25.2%.

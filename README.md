@@ -13,9 +13,11 @@ the project's own Yosys and OpenROAD Tcl flow.
 
 ![trc_lane routed](doc/pictures/trc_lane_final.png)
 
-The signed-off lane, metals of its GDS (run record `lane_signoff`): the two
+The signed-off lane, metals of its GDS (its rebuild of 0b7fa23, run record `lane_eco`): the two
 line buffers at the short ends, the kernel bank and forward-model store at
-the south edge and the pins on the north edge. The top after placement is in
+the south edge and the pins on the north edge. The top's merged GDS, on the
+final database of the func ECO (build of 28bf78f), is in
+`doc/pictures/trc_top_final.png`, the top after placement in
 `doc/pictures/trc_top_placed.png`, the top's global-route overflow in
 `doc/pictures/trc_top_congestion.png` and the IR maps of both workloads in
 `doc/pictures/ir_*.png`.
@@ -29,21 +31,28 @@ build folder at commit 0b7fa23 (28 checks passed, 6 not applicable; setup
 (commit fef7a99) did not rebuild to the same figures on a second machine,
 so its ECO now keeps a 5 ps setup margin.
 
-The top, rebuilt on that lane with the flow of commit 62c4e30, routes with
-no overflowing gcell and its detailed route ends with no violation after 13
-passes (1 h 11 min, 475,347 um of wire). On the extracted parasitics before
-the ECO, setup is -96.9 ps at SS and hold -52.1 ps at FF, flat insertion
-631.3 ps and flat skew 120.2 ps, with the west lanes' pins 22.4 ps after
-the east ones (record `top_eco`). The ECO's func pass now balances
-`clk_core` on the routed arrivals before it repairs timing: 9 far
-registers got a copy of their leaf buffer, the two east columns of lanes
-one delay step and the register groups moved by whole steps (9 added,
-7 removed); setup then repaired to +0.5 ps and hold to +8.0 ps on the
-ECO's estimate with 1,335 hold buffers. The ECO's detailed route was
-running when this state was committed, so the top still has no final
-database, GDS, hand-off views or `signoff run` of its own. The last full
-top run (scripts of commit e957e21) fails, since every layout and timing
-check finds no final database (record `top_signoff_trial`). The
+The top, rebuilt on that lane (flow of commit f5ea9dc, whose stages up to
+the detailed route equal those of 62c4e30), routes with no overflowing
+gcell, and its detailed route ends with no violation after 13 passes
+(1 h 11 min, 475,347 um of wire). On the extracted parasitics before the
+ECO, setup is -96.9 ps at SS and hold -52.1 ps at FF, flat insertion
+631.3 ps and flat skew 120.2 ps (record `top_eco`). The ECO's func pass
+balances `clk_core` on the routed arrivals, repairs timing and routes its
+2,548 changed nets with no violation; its result reads setup -207.1 ps at
+SS and hold -22.0 ps at FF, flat insertion 619.8 ps and skew 100.1 ps:
+hold buffers that legalization spread through the spine, and port budgets
+left behind by the register groups that moved, cost the setup, and the
+lane delay step was too weak a cell (record `top_eco`). The shift pass
+found 646 shift-mode hold misses at FF (worst -231.7 ps) and was stopped
+for time, so this state's final database, GDS and hand-off views are
+built from the func pass alone (`TOP_FINAL_SOURCE=6_3_eco`), with
+shift-mode hold unrepaired. The full `signoff run signoff/trc_top.toml`
+on it (commit 28bf78f) was still running its layout deck and mutants when
+this state was committed; of its finished checks, electrical (slew),
+slack and ir fail and stand in `signoff/pending` with their figures, and
+lock, size, structure, design, equiv, placement, grid, coverage, macros,
+bench, crossings, lvs, routing, parasitics, corners, power, rtl and
+gatesim pass. The block is therefore not signed off. The
 gate-level shift simulation found a design fault, review finding N7,
 which commit 112fd1f fixes; the shift simulation then passes at both
 levels (record `shift_sim`).
@@ -53,8 +62,9 @@ levels (record `shift_sim`).
 change needs a reason from a report, a review or a failing test. The lane's
 RTL has not changed since its signed-off build.
 
-The figures come from commit 0b7fa23 for the lane (its rebuild) and the
-build of 62c4e30 on that lane for the top, unless a row names another. Each names its run: a bench run (`+test=NAME`),
+The figures come from commit 0b7fa23 for the lane (its rebuild) and, for
+the top, from its build on that lane with the flow of f5ea9dc and the
+final stage of 28bf78f, unless a row names another. Each names its run: a bench run (`+test=NAME`),
 a `signoff run`, a record in `runs/`, or one of the project's own checks.
 
 | target | limit | measured | run | state |
@@ -69,15 +79,15 @@ a `signoff run`, a record in `runs/`, or one of the project's own checks.
 | lane static IR | 0.4% at the workload's power | 0.242% VDD, 0.276% VSS | `signoff run` on the rebuild of 0b7fa23 | met |
 | lane insertion and skew shares | 255 ps (268 ps derated), 50 ps | 301.6 ps derated late at SS, skew 34.0 ps (rebuild of 0b7fa23) | `lane_eco` | insertion share missed, skew met |
 | top trunk, placement parasitics | 280 ps (294 ps derated), lanes within 20 ps | 276.2 to 277.8 ps, 1.7 ps apart after the tree (commit 89b1c34) | `top_global_route` | met on placement parasitics only |
-| flat insertion and skew | 595 ps and 100 ps | 631.3 ps and 120.2 ps at SS on the routed top's extracted parasitics before the ECO (build of 62c4e30); the ECO's clock balance aims at 590 ps and at most 95 ps, its result not yet extracted | `top_eco` | open |
-| top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | 285.9 to 308.3 ps, 22.4 ps apart, extracted before the ECO (build of 62c4e30), the west lanes latest; the ECO delays the east columns one step | `top_eco` | open |
-| top routing | no overflow, no router violation | no overflowing gcell; detailed route with no violation after 13 passes (build of 62c4e30) | `top_eco` | met before the ECO |
-| top sign-off, flat timing | SIGNOFF PASS, no negative slack | setup -96.9 ps SS, hold -52.1 ps FF on the routed top's extracted parasitics before the ECO (build of 62c4e30); ECO, GDS and `signoff run` not finished | `top_eco` | open |
+| flat insertion and skew | 595 ps and 100 ps | 625.1 ps and 105.3 ps at SS, flat, on the final database (func ECO only); 631.3 ps and 120.2 ps extracted before the ECO | `make clock-insertion` (`top_eco`) | open |
+| top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | 334.3 ps to a lane pin, pins 28.5 ps apart, flat on the final database; 285.9 to 308.3 ps, 22.4 ps apart, before the ECO, whose lane delay step overshot | `make clock-insertion`, `top_eco` | open |
+| top routing | no overflow, no router violation | no overflowing gcell; detailed route with no violation after 13 passes, the func ECO's 2,548 nets with none after 8 | `top_eco` | met |
+| top sign-off, flat timing | SIGNOFF PASS, no negative slack | flat: setup -195.9 ps SS, hold -22.0 ps FF in func and capture; sign-off: setup -176.2 ps SS, hold -22.0 ps FF in func, shift-mode hold -599.7 ps at SS (shift pass not run) | `make -k flat-timing`, `signoff run` (`top_eco`) | open |
 | scan chains | at most 300 flops, within 10%, no phase over 30% | 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `scripts/check_chains.py` on both levels (`shift_sim`; the top's chains again on its scan database of commit b980b4e) | met |
-| shift simulation | every chain shifts, capture between loads | PASS at both levels: 164 chains, 40,117 flops loaded, captured and unloaded | `shift_sim` (commit 112fd1f); the top again on its scan database of commit b980b4e, with the chain ports over the chain ends: PASS | met |
+| shift simulation | every chain shifts, capture between loads | PASS at both levels: 164 chains, 40,117 flops loaded, captured and unloaded | `make shift-sim-top` on the top's final netlist (`top_eco`); the lane in `shift_sim` | met |
 | `scan_en` multicycle of the flow constraints | a proof or a bench assertion | asserted by the shift bench at both levels, and seen failing with `clk_core` running through a shift | `shift_sim` | met |
-| SLVT share | at most 28% | lane 8.0% (final database of the rebuild of 0b7fa23), top 6.6% after its tree (build of 62c4e30) | `lane_eco`, `top_eco` | met |
-| static IR per rail, both workloads | lane 0.5%, top 2.5%, flat 3% at 1.25 times power | lane 0.403% dense, 0.100% shift; top 1.715% dense; flat 1.537% dense, 0.748% shift | `ir_workloads` (top and flat on the placed top) | met, top and flat to rerun when routed |
+| SLVT share | at most 28% | lane 10.19%, top 6.46%, flat 9.82% of cells | `make slvt-share` on the final databases (`top_eco`) | met |
+| static IR per rail, both workloads | lane 0.5%, top 2.5%, flat 3% at 1.25 times power | lane 0.403% dense, 0.100% shift; top 1.715% dense; flat 1.537% dense, 0.748% shift | `ir_workloads` (top and flat on the placed top) | met on the placed top; the run on the final database was not finished in this state, and `signoff run` reads 3.25% at the top |
 | lane starting utilization | 53% | 52.9% | floorplan check (CI) | met |
 | top channels | at most 12 um | 11.84 to 11.91 um, spine 11.88 um | floorplan check (CI) | met |
 
@@ -133,27 +143,32 @@ neither wrapped nor repeated by these checks.
 Every miss of a check that runs stands in `signoff/pending` with its figure.
 Beyond those, the following are open:
 
-- the top's ECO on extracted parasitics (func, then shift for hold),
-  final database, merged GDS, hand-off views and a `signoff run`: the
-  func pass of the build of 62c4e30 was in its detailed route when this
-  state was committed (record `top_eco`);
-- the shift-mode ECO pass has not yet run to its end on the top;
-- flat insertion and skew: 631.3 ps and 120.2 ps at SS on the routed top
-  before the ECO, against 595 ps and 100 ps. The routed trunk's segment
-  west of the centre zigzags between M2 and M6 through the spine's busiest
-  cut, so the west lanes' pins arrive 22.4 ps after the east ones, and far
-  leaf buffers and the routed wires spread the register groups. The ECO's
-  clock balance step (`flow/trc_top/clock_balance.tcl`) is the third
-  attempt, after the regional mux copies and the clock layer range with
-  the M6 estimate; its routed result is not yet extracted;
+- the top's timing after its ECO: setup -207.1 ps at SS after the func
+  pass, from hold buffers that legalization moved up to 92.5 um through the
+  spine and from port budgets left behind by the register groups that the
+  clock balance moved; the ECO is to legalize and route its hold buffers
+  before it judges setup, and to read the constraints again after the
+  clock balance (record `top_eco`);
+- the shift-mode ECO pass: 646 hold misses at FF, worst -231.7 ps, not
+  repaired in this state, whose final is built from the func pass alone;
+- 132 pins over the slew limit at SS, the worst the select inputs of the
+  regional stagger mux copies (3.79 ns), whose shared nets span the die
+  unbuffered, and one capacitance miss (`signoff run`, electrical);
+- flat insertion and skew: 625.1 ps and 105.3 ps on the final database,
+  against 595 ps and 100 ps. The routed trunk's segment west of the centre
+  zigzags between M2 and M6 through the spine's busiest cut, and far leaf
+  buffers and the routed wires spread the register groups. Attempts so
+  far: regional copies of the stagger muxes (met on placement parasitics
+  only), the clock layer range with the M6 estimate, and the ECO's clock
+  balance on the routed arrivals (631.3 to 619.8 ps and 120.2 to 100.1 ps
+  in the ECO's own report); the balance's lane delay used the small delay
+  cell on two lane pins and overshot by 20 ps, and wants the trunk's
+  repeater at the column's end buffer;
 - the top's placement is not fenced, so the tap FIFOs and the coverage
   FIFOs stand where their connections pull them, not in the order along
   the spine that the specification plans;
 - the lane's insertion share, 301.6 ps derated against 268 ps, from the tree
   builder's latency balancing ahead of the ungated branches;
-- flat timing across the hierarchy, which needs the top's SPEF, and the
-  top's shift simulation on its final netlist (it passes on the scan
-  database);
 - two surviving mutants that no stimulus at the top's ports can show: the
   lane's `rst_n` always falls together with `restart`, and a clear lasts
   about 20 core edges, so `window_valid`'s clear condition stuck at 0 is
