@@ -198,7 +198,10 @@ The project's own checks on it (commit 28bf78f):
 ``make -k flat-timing`` (``scripts/flat_timing.tcl``, both netlists and SPEFs)
     func and capture alike: SS setup -195.9 ps (298 endpoints, -134.8 ps
     between registers), SS hold -1.4 ps, FF setup +39.9 ps, FF hold
-    -22.0 ps (163 endpoints). The shift runs are listed in the README.
+    -22.0 ps (163 endpoints). shift at SS: setup +146.5 ps, hold -313.3 ps
+    at 3,323 endpoints (-48.6 ps between registers), the shift pass not
+    having run; shift at FF had not finished when this record was
+    written.
 
 ``make shift-sim-top`` on the final netlists
     PASS: 164 chains, 40,117 flops loaded, shifted, captured and unloaded,
@@ -207,3 +210,17 @@ The project's own checks on it (commit 28bf78f):
 ``make slvt-share check-chains-top``
     PASS: lane 10.19%, top 6.46%, flat 9.82% of cells in SLVT (at most
     28%); 164 chains of 227 to 247 flops, phases 24.8% to 25.2%.
+
+``make ir-top ir-flat`` on the final database and SPEF (1.25 times the power of each workload)
+    PASS: top dense 1.834% on VDD and 1.919% on VSS, shift 0.557% and
+    0.577% (limit 2.5%); flat dense 1.861% and 1.856%, shift 0.540% and
+    0.562% (limit 3%); 182.4 mW dense and 38.2 mW shift before the factor
+    (``build/ir/*/ir_summary.txt``, maps in ``doc/pictures/ir_top_*.png``
+    and ``ir_flat_*.png``). The first try stopped on the fillers in the
+    top's netlist and on a missing folder (fixed in commits cbd2cee and
+    828b711), and the solver needed SciPy installed on this machine.
+    ``signoff run``'s own ir check reads 3.25% on VDD and 3.16% on VSS at
+    the top against its limit of 2%, over the M9 pin shapes as ideal
+    supplies and with each lane at the 32.89 mW of its own run; the two
+    methods differ in power and in where the supply enters, and the
+    difference has not been traced.

@@ -82,12 +82,12 @@ a `signoff run`, a record in `runs/`, or one of the project's own checks.
 | flat insertion and skew | 595 ps and 100 ps | 625.1 ps and 105.3 ps at SS, flat, on the final database (func ECO only); 631.3 ps and 120.2 ps extracted before the ECO | `make clock-insertion` (`top_eco`) | open |
 | top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | 334.3 ps to a lane pin, pins 28.5 ps apart, flat on the final database; 285.9 to 308.3 ps, 22.4 ps apart, before the ECO, whose lane delay step overshot | `make clock-insertion`, `top_eco` | open |
 | top routing | no overflow, no router violation | no overflowing gcell; detailed route with no violation after 13 passes, the func ECO's 2,548 nets with none after 8 | `top_eco` | met |
-| top sign-off, flat timing | SIGNOFF PASS, no negative slack | flat: setup -195.9 ps SS, hold -22.0 ps FF in func and capture; sign-off: setup -176.2 ps SS, hold -22.0 ps FF in func, shift-mode hold -599.7 ps at SS (shift pass not run) | `make -k flat-timing`, `signoff run` (`top_eco`) | open |
+| top sign-off, flat timing | SIGNOFF PASS, no negative slack | flat: setup -195.9 ps SS, hold -22.0 ps FF in func and capture, shift-mode hold -313.3 ps at SS (3,323 endpoints); sign-off: setup -176.2 ps SS, hold -22.0 ps FF in func, shift-mode hold -599.7 ps at SS (shift pass not run) | `make -k flat-timing`, `signoff run` (`top_eco`) | open |
 | scan chains | at most 300 flops, within 10%, no phase over 30% | 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `scripts/check_chains.py` on both levels (`shift_sim`; the top's chains again on its scan database of commit b980b4e) | met |
 | shift simulation | every chain shifts, capture between loads | PASS at both levels: 164 chains, 40,117 flops loaded, captured and unloaded | `make shift-sim-top` on the top's final netlist (`top_eco`); the lane in `shift_sim` | met |
 | `scan_en` multicycle of the flow constraints | a proof or a bench assertion | asserted by the shift bench at both levels, and seen failing with `clk_core` running through a shift | `shift_sim` | met |
 | SLVT share | at most 28% | lane 10.19%, top 6.46%, flat 9.82% of cells | `make slvt-share` on the final databases (`top_eco`) | met |
-| static IR per rail, both workloads | lane 0.5%, top 2.5%, flat 3% at 1.25 times power | lane 0.403% dense, 0.100% shift; top 1.715% dense; flat 1.537% dense, 0.748% shift | `ir_workloads` (top and flat on the placed top) | met on the placed top; the run on the final database was not finished in this state, and `signoff run` reads 3.25% at the top |
+| static IR per rail, both workloads | lane 0.5%, top 2.5%, flat 3% at 1.25 times power | top 1.834% VDD and 1.919% VSS dense, 0.557% and 0.577% shift; flat 1.861% and 1.856% dense, 0.540% and 0.562% shift, on the final database; lane 0.403% dense, 0.100% shift (lane build of fef7a99) | `make ir-top ir-flat` (`top_eco`), `ir_workloads` for the lane | met by the own runs; `signoff run` reads 3.25% at the top against its 2% (pending) |
 | lane starting utilization | 53% | 52.9% | floorplan check (CI) | met |
 | top channels | at most 12 um | 11.84 to 11.91 um, spine 11.88 um | floorplan check (CI) | met |
 
@@ -179,8 +179,11 @@ Beyond those, the following are open:
 - the lane's scan stage keeps its own copies of the procedures that
   `flow/scan_common.tcl` now shares, and the two levels' stream, final and
   ECO scripts repeat each other in part (the top's ECO now copies the
-  lane's); merging them reruns the signed-off
-  lane from its scan stage, so it waits for the next lane build;
+  lane's), and `flow/trc_top/clock_balance.tcl` repeats the register
+  arrival loop of `flow/trc_top/top.tcl` and the dont_touch pin move of
+  `flow/scan_common.tcl`; merging the lane's copies reruns the signed-off
+  lane from its scan stage and merging the top's reruns its ECO, so both
+  wait for the next build of each;
 - SOLVER_MACS = 8 is not built; the lane is sized at 12.
 
 The fakeram models are abstract and characterized only at a typical corner,
