@@ -293,9 +293,10 @@ R6, N3   The shift simulation with a capture between two loads passes on
          the signed-off lane and on the scanned top of commit 112fd1f.
 R7       The four-state simulation passes. The phase order is checked by
          the shift simulation, 0, 2, 4 and 6 ns apart with phase 0 first.
-R11, S5  The own IR runs of both workloads exist for lane, top and flat, on
-         the placed top with activity from netlist simulation. The top is
-         not routed, so the flat run rests on the placed top's grid.
+R11, S5  The own IR runs of both workloads exist for lane, top and flat,
+         with activity from netlist simulation; top and flat on the routed
+         top's final database (1.919% and 1.861% at the dense workload,
+         run record top_eco), the lane on its build of fef7a99.
 R12      The lane's global route has no overflow and the lane passes
          sign-off.
 R13      Open. Met on placement parasitics after the top's tree of commit
