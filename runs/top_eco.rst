@@ -224,3 +224,25 @@ The project's own checks on it (commit 28bf78f):
     supplies and with each lane at the 32.89 mW of its own run; the two
     methods differ in power and in where the supply enters, and the
     difference has not been traced.
+
+``signoff run signoff/trc_top.toml --record`` (commit 28bf78f, 6 cores, 44 minutes)
+    SIGNOFF FAIL: 25 passed; failed ir, drc, slack, electrical; not
+    applicable frozen, antenna, rebuilt, faults, record.
+
+    - slack: setup -176.2 ps at SS in func and capture (``cov_tuser`` to
+      ``u_coverage_split.beat_user_reg``, 261 endpoints), -7.8 ps at TT;
+      hold -22.0 ps at FF in func and capture; shift-mode hold -599.7 ps at
+      SS (``tap0_tuser`` to a tap FIFO entry, 3,344 endpoints) and shift
+      output setup -121.0 ps (``tap4_tready``).
+    - electrical: 132 pins over the 0.32 ns slew limit at SS, the worst the
+      A2 inputs of the regional stagger mux copies (3.79 ns), and one
+      output at 210.9 fF against 92.16 fF in capture.
+    - ir: 3.25% on VDD and 3.16% on VSS against 2%, worst at the lanes.
+    - drc: 58 markers of M9.W.5 (M9 wider than 2 um) along y = 111.9 um,
+      x = 313 to 356 um and beyond, in 336 of 1,679 windows.
+    - figures written to ``runs/signoff.csv``: 279.19 mW, 491,710 um of
+      wire, setup -0.17616 ns, hold -0.59968 ns, 54,237 timed endpoints.
+
+    The first try of this run, on the first final, also failed grid: 34
+    supply pins of the 17 regional mux copies on no net, which commit
+    28bf78f mends; grid passes here.

@@ -46,13 +46,13 @@ lane delay step was too weak a cell (record `top_eco`). The shift pass
 found 646 shift-mode hold misses at FF (worst -231.7 ps) and was stopped
 for time, so this state's final database, GDS and hand-off views are
 built from the func pass alone (`TOP_FINAL_SOURCE=6_3_eco`), with
-shift-mode hold unrepaired. The full `signoff run signoff/trc_top.toml`
-on it (commit 28bf78f) was still running its layout deck and mutants when
-this state was committed; of its finished checks, electrical (slew),
-slack and ir fail and stand in `signoff/pending` with their figures, and
-lock, size, structure, design, equiv, placement, grid, coverage, macros,
-bench, crossings, lvs, routing, parasitics, corners, power, rtl and
-gatesim pass. The block is therefore not signed off. The
+shift-mode hold unrepaired. The full `signoff run signoff/trc_top.toml
+--record` on it (commit 28bf78f) ends SIGNOFF FAIL: 25 checks pass (LVS,
+equivalence, bench, coverage, mutants, crossings, clocks, constraints,
+routing, grid, power and the rest), and electrical (slew), slack, ir and
+drc fail; the four now stand in `signoff/pending` with their figures. DRC
+found 58 markers of M9's 2 um maximum width along the spine's power mesh
+in the 336 windows that the deck drew. The block is not signed off. The
 gate-level shift simulation found a design fault, review finding N7,
 which commit 112fd1f fixes; the shift simulation then passes at both
 levels (record `shift_sim`).
@@ -151,6 +151,8 @@ Beyond those, the following are open:
   clock balance (record `top_eco`);
 - the shift-mode ECO pass: 646 hold misses at FF, worst -231.7 ps, not
   repaired in this state, whose final is built from the func pass alone;
+- 58 DRC markers of M9's 2 um maximum width along the spine's power
+  mesh (`signoff run`, drc);
 - 132 pins over the slew limit at SS, the worst the select inputs of the
   regional stagger mux copies (3.79 ns), whose shared nets span the die
   unbuffered, and one capacitance miss (`signoff run`, electrical);
