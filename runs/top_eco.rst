@@ -200,8 +200,8 @@ The project's own checks on it (commit 28bf78f):
     between registers), SS hold -1.4 ps, FF setup +39.9 ps, FF hold
     -22.0 ps (163 endpoints). shift at SS: setup +146.5 ps, hold -313.3 ps
     at 3,323 endpoints (-48.6 ps between registers), the shift pass not
-    having run; shift at FF had not finished when this record was
-    written.
+    having run; shift at FF: setup +447.1 ps, hold -245.2 ps at 3,628
+    endpoints (-71.4 ps between registers).
 
 ``make shift-sim-top`` on the final netlists
     PASS: 164 chains, 40,117 flops loaded, shifted, captured and unloaded,

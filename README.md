@@ -82,7 +82,7 @@ a `signoff run`, a record in `runs/`, or one of the project's own checks.
 | flat insertion and skew | 595 ps and 100 ps | 625.1 ps and 105.3 ps at SS, flat, on the final database (func ECO only); 631.3 ps and 120.2 ps extracted before the ECO | `make clock-insertion` (`top_eco`) | open |
 | top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | 334.3 ps to a lane pin, pins 28.5 ps apart, flat on the final database; 285.9 to 308.3 ps, 22.4 ps apart, before the ECO, whose lane delay step overshot | `make clock-insertion`, `top_eco` | open |
 | top routing | no overflow, no router violation | no overflowing gcell; detailed route with no violation after 13 passes, the func ECO's 2,548 nets with none after 8 | `top_eco` | met |
-| top sign-off, flat timing | SIGNOFF PASS, no negative slack | flat: setup -195.9 ps SS, hold -22.0 ps FF in func and capture, shift-mode hold -313.3 ps at SS (3,323 endpoints); sign-off: setup -176.2 ps SS, hold -22.0 ps FF in func, shift-mode hold -599.7 ps at SS (shift pass not run) | `make -k flat-timing`, `signoff run` (`top_eco`) | open |
+| top sign-off, flat timing | SIGNOFF PASS, no negative slack | flat: setup -195.9 ps SS, hold -22.0 ps FF in func and capture, shift-mode hold -313.3 ps at SS and -245.2 ps at FF; sign-off: setup -176.2 ps SS, hold -22.0 ps FF in func, shift-mode hold -599.7 ps at SS (shift pass not run) | `make -k flat-timing`, `signoff run` (`top_eco`) | open |
 | scan chains | at most 300 flops, within 10%, no phase over 30% | 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `scripts/check_chains.py` on both levels (`shift_sim`; the top's chains again on its scan database of commit b980b4e) | met |
 | shift simulation | every chain shifts, capture between loads | PASS at both levels: 164 chains, 40,117 flops loaded, captured and unloaded | `make shift-sim-top` on the top's final netlist (`top_eco`); the lane in `shift_sim` | met |
 | `scan_en` multicycle of the flow constraints | a proof or a bench assertion | asserted by the shift bench at both levels, and seen failing with `clk_core` running through a shift | `shift_sim` | met |
