@@ -50,12 +50,15 @@ shift-mode hold unrepaired. The full `signoff run signoff/trc_top.toml
 --record` on it (commit 28bf78f) ends SIGNOFF FAIL: 25 checks pass (LVS,
 equivalence, bench, coverage, mutants, crossings, clocks, constraints,
 routing, grid, power and the rest), and electrical (slew), slack, ir and
-drc fail; the four now stand in `signoff/pending` with their figures. DRC
+drc fail; the four now stand in `signoff/pending` with their figures, and
+the run has not been repeated since they were listed. A plain
+`make top-final` builds the final from the shift pass instead. DRC
 found 58 markers of M9's 2 um maximum width along the spine's power mesh
 in the 336 windows that the deck drew. The block is not signed off. The
 gate-level shift simulation found a design fault, review finding N7,
 which commit 112fd1f fixes; the shift simulation then passes at both
-levels (record `shift_sim`).
+levels (record `shift_sim`), and again on the top's final netlists
+(record `top_eco`).
 
 **RTL freeze** is declared at commit 112fd1f, with the lane outline of
 166.482 x 105.840 um and the die outline of 725.328 x 223.830 um. A later RTL
