@@ -105,12 +105,20 @@ if {[llength [get_clocks -quiet scan_clk]]} {
         port_budget shift_phase$phase 1000 [get_ports "scan_in\[$chain\]"] [get_ports "scan_out\[$chain\]"]
     }
 
-    # The tester holds the functional ports through shift. They are timed at
-    # scan_clk with half its period, so every path into and out of the
-    # phase-clocked registers keeps a check.
-    port_budget scan_clk 1000 \
-        [get_ports {tap*_tdata[*] tap*_tvalid tap*_tlast tap*_tuser cov_tdata[*] cov_tuser cov_tlast cov_tvalid defect_tready}] \
-        [get_ports {tap*_tready cov_tready defect_tdata[*] defect_tvalid}]
+    # The tester holds the functional ports through shift. Each is timed at
+    # the phase of the registers behind it, with half the scan_clk period,
+    # so every path into and out of them keeps a check: tap L at phase L
+    # modulo 4, coverage at phase 1 and defects at phase 3. Timed at
+    # scan_clk instead, whose only registers are the stagger counter's, the
+    # budgets counted from a mean 600 ps ahead of the phases at SS and
+    # gave hold misses of that size at every tap FIFO entry.
+    for {set tap 0} {$tap < $lanes} {incr tap} {
+        port_budget shift_phase[expr {$tap % $phases}] 1000 \
+            [get_ports "tap${tap}_tdata\[*\] tap${tap}_tvalid tap${tap}_tlast tap${tap}_tuser"] \
+            [get_ports tap${tap}_tready]
+    }
+    port_budget shift_phase1 1000 [get_ports {cov_tdata[*] cov_tuser cov_tlast cov_tvalid}] [get_ports cov_tready]
+    port_budget shift_phase3 1000 [get_ports defect_tready] [get_ports {defect_tdata[*] defect_tvalid}]
 
     # The resets are held inactive through shift, as asynchronous inputs
     set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}]

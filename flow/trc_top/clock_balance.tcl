@@ -143,17 +143,23 @@ proc clock_balance::delay_chain {muxes} {
 
 # Count buffers in series in front of the given pins, which share one net;
 # each stands at the first pin
-proc clock_balance::add_delay {terms count prefix} {
+proc clock_balance::add_delay {terms count prefix {master ""} {location ""}} {
+    if {$master eq ""} {
+        set master $::clock_balance::delay_master
+    }
+    if {$location eq ""} {
+        set box [[lindex $terms 0] getBBox]
+        set location [list [$box xMin] [$box yMin]]
+    }
     set net [[lindex $terms 0] getNet]
-    set box [[lindex $terms 0] getBBox]
     for {set index 0} {$index < $count} {incr index} {
         set name [format "%s_%d" $prefix [incr ::clock_balance::serial]]
-        set buffer [odb::dbInst_create $::block $::clock_balance::delay_master $name]
+        set buffer [odb::dbInst_create $::block $master $name]
         set output [odb::dbNet_create $::block ${name}_net]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
-        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setLocation {*}$location
         $buffer setPlacementStatus PLACED
         set net $output
     }
@@ -284,6 +290,11 @@ proc clock_balance::run {report} {
         }
         dict lappend columns [$end getName] $term
     }
+    # A column is delayed by copies of its end buffer at its place. The last
+    # copy takes over the long wire to both lanes, so each adds about its
+    # own delay into a light load, one delay step. A small delay buffer
+    # beside the lane pins, as in the first run, drove both lanes' pins
+    # slowly and added 40 ps for its 17.5 ps step.
     set pin_late {}
     dict for {end terms} $columns {
         set times [lmap term $terms {late [[$term getInst] getName]/clk_core}]
@@ -292,21 +303,18 @@ proc clock_balance::run {report} {
     set latest_pin [tcl::mathfunc::max {*}[dict values $pin_late]]
     set added 0
     set removed 0
+    set lane_pins_after {}
     dict for {end terms} $columns {
         set gap   [expr {$latest_pin - [dict get $pin_late $end]}]
         set count [expr {$gap > $::clock_balance::lane_mismatch_target ? int(round($gap / $step)) : 0}]
         if {$count > 0} {
-            add_delay $terms $count clock_balance_lane
+            set end_inst [$::block findInst $end]
+            add_delay $terms $count clock_balance_lane [$end_inst getMaster] [$end_inst getLocation]
             incr added $count
         }
+        lappend lane_pins_after [expr {[dict get $pin_late $end] + $count * $step}]
         puts $channel [format "column %-24s lane pins %.1f ps, %.1f ps before the latest, %d buffers" \
             $end [dict get $pin_late $end] $gap $count]
-    }
-    set lane_pins_after {}
-    dict for {end late} $pin_late {
-        set gap   [expr {$latest_pin - $late}]
-        set count [expr {$gap > $::clock_balance::lane_mismatch_target ? int(round($gap / $step)) : 0}]
-        lappend lane_pins_after [expr {$late + $count * $step}]
     }
     set lane_sink_mean  [expr {[mean $lane_pins_after] + $lane_mid}]
     set lane_sink_early [expr {[tcl::mathfunc::min {*}$lane_pins_after] + $lane_min}]

@@ -721,6 +721,22 @@ for {set phase 0} {$phase < $phases} {incr phase} {
 
 estimate_parasitics -placement
 repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Select nets of the stagger muxes
+# ----------------------------------------------------------------------------
+# Every mode holds the mux selects by case analysis, so the timer gives
+# their nets no slew and repair leaves them alone. Yet each select net runs
+# to the mux copies across the die, and sign-off judged 132 pins on them
+# over the slew limit (3.79 ns at worst). Their design rules are repaired
+# with the cases lifted, while the copies are still free to be reconnected.
+# The SDC read below sets the cases again.
+unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_pins -hierarchical *_clock_mux*u_select/B2]
+unset_case_analysis [get_pins -hierarchical *_clock_mux*u_select_invert/A]
+repair_design
+legalize
+
 foreach inst $kept {
     $inst setDoNotTouch 1
 }

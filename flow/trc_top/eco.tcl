@@ -77,6 +77,21 @@ if {$mode eq "func"} {
     # the repair sees the balanced tree
     source $::env(FLOW_DIR)/trc_top/clock_balance.tcl
     clock_balance::run $report_dir/${prefix}_clock_balance.txt
+
+    # The port budgets follow the balanced tree, so the SDC is read again.
+    # Its port loads and drives stand from the first read and are skipped,
+    # since a load set after the SPEF is timed wrongly until the SPEF is
+    # read again. On budgets from before the balance, hold repair once put
+    # six buffers (370 ps) on cov_tuser, whose setup then ended at -207 ps.
+    rename ::set_load ::set_load_plain
+    rename ::set_driving_cell ::set_driving_cell_plain
+    proc ::set_load {args} {}
+    proc ::set_driving_cell {args} {}
+    read_top_sdc constraints/trc_top_$mode.sdc
+    rename ::set_load {}
+    rename ::set_driving_cell {}
+    rename ::set_load_plain ::set_load
+    rename ::set_driving_cell_plain ::set_driving_cell
     repair_design
     repair_timing -setup -repair_tns 100 -skip_buffer_removal
 }
