@@ -44,16 +44,19 @@ foreach inst [$block getInsts] {
 # Repair
 # ----------------------------------------------------------------------------
 # Hold keeps 8 ps at FF, because hold inside the lane reads 4 to 6 ps worse
-# in flat timing of the top than alone. Setup keeps 5 ps at SS: the changed
-# nets' estimate is read before they are routed, and a repair to +0.04 ps
-# read -1.8 ps once routed and extracted (run record lane_eco). With that
-# margin, rebuffering stops on a net whose incremental global route lost a
-# pin (RSZ-0074), so setup is repaired by sizing, Vt swaps, pin swaps and
-# cloning only.
+# in flat timing of the top than alone. Setup keeps 12 ps at SS: the
+# changed nets' estimate is read before they are routed, and a repair to
+# +0.04 ps read -1.8 ps once routed and extracted (run record lane_eco),
+# while a repair with 5 ps that read +1.5 ps extracted read -4.5 ps in
+# sign-off, at an input port's register. With a margin, rebuffering stops
+# on a net whose incremental global route lost a pin (RSZ-0074), so setup
+# is repaired by sizing, Vt swaps, pin swaps and cloning only. Hold repair
+# keeps the same setup margin: with none, three hold buffers on the path
+# from cfg_valid left it at +6.3 ps extracted and -2.0 ps in sign-off.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75 -skip_buffer_removal -skip_buffering
-repair_timing -hold -hold_margin 8 -max_utilization 75 -skip_buffer_removal
+repair_timing -setup -setup_margin 12 -repair_tns 100 -max_utilization 75 -skip_buffer_removal -skip_buffering
+repair_timing -hold -hold_margin 8 -setup_margin 12 -max_utilization 75 -skip_buffer_removal
 
 # Only new and resized cells move in legalization
 set locked {}
