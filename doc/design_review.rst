@@ -306,12 +306,17 @@ R13      Open. Met on placement parasitics after the top's tree of commit
          after the east ones, and far leaf buffers and the routed wires
          spread the register groups. After the ECO's clock balance on the
          routed arrivals, the flat check on the final database reads
-         625.1 ps and 105.3 ps (run record top_eco).
+         625.1 ps and 105.3 ps (run record top_eco). On the routed top of
+         commit 589a130 without ECO, skew is met at 84.6 ps and insertion
+         reads 640.1 ps (run record top_closure).
 R15, N2  The top's global routes of commit 261eaa6 and of the build of
          62c4e30 have no overflowing gcell and their detailed routes end
          with no violation, after the edge pins
          were moved off the M7 strap columns and the M5 strap column at
-         the spine's busiest cut was removed (run record top_route).
+         the spine's busiest cut was removed (run record top_route). On a
+         third build the cut overflowed again (62 gcells), until the
+         spine's M6 straps were cut there too; the global and detailed
+         routes of commit 589a130 are then clean (run record top_closure).
 N7       Fixed in commit 112fd1f, and the shift simulation of the top
          passes.
 ======== ==================================================================

@@ -150,9 +150,10 @@ top-eco: $(TOP_DIR)/6_4_eco_shift.odb
 # lane's layout merged in
 TOP_LANE_GDS := $(LANE_VIEW_DIR)/final.gds
 
-# The final database follows the shift pass; TOP_FINAL_SOURCE=6_3_eco
-# builds it from the func pass alone, whose shift-mode hold is then
-# unrepaired
+# The final database follows the shift pass. TOP_FINAL_SOURCE names an
+# earlier stage instead: 6_3_eco for the func pass alone, whose shift-mode
+# hold is then unrepaired, or 6_2_route for the routed database without
+# any ECO.
 TOP_FINAL_SOURCE ?= 6_4_eco_shift
 
 $(TOP_DIR)/6_final.stamp: $(TOP_DIR)/$(TOP_FINAL_SOURCE).stamp FORCE

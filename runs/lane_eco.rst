@@ -110,3 +110,34 @@ again with no violation, and the final database reads +3.1 ps at SS and
 ``signoff run signoff/trc_lane.toml --record`` on this build (commit
 0b7fa23): SIGNOFF PASS, 28 checks passed and 6 not applicable; setup
 +0.0031 ns, hold +0.0081 ns, 32.892 mW, 209,580 um of wire.
+
+A third machine: setup margin in hold repair
+--------------------------------------------
+
+The lane rebuilt again from an empty folder on a third machine, with the
+ECO of 0b7fa23 (5 ps setup margin), read +1.5 ps at SS in the flow and
+failed sign-off by 4.5 ps at one input path, ``cfg_valid`` to
+``u_input.stream_entry[7]_reg/D`` (two endpoints). A 12 ps margin on setup
+repair alone gave +6.3 ps in the flow and still -2.0 ps in sign-off: the
+path carries three hold buffers from earlier stages, and the ECO's own hold
+repair, with no setup margin, may take setup down to zero on the estimate.
+Hold repair now keeps the same 12 ps of setup (``flow/trc_lane/eco.tcl``).
+The three builds of the ECO stage on this machine:
+
+=================== =========== =========== ====================== =========================
+ECO                 SS setup,   FF hold,    sign-off setup         build
+                    flow        flow
+=================== =========== =========== ====================== =========================
+5 ps, setup only    +1.5 ps     +4.5 ps     -4.5 ps, FAIL          scripts of 42c3b3c
+12 ps, setup only   +6.3 ps     +4.5 ps     -2.0 ps, FAIL          589a130
+12 ps, both         +11.9 ps    +4.5 ps     +3.3 ps, PASS          04dce42
+=================== =========== =========== ====================== =========================
+
+The last was first built in a scratch folder from the same routed database
+and passed ``signoff run --only slack,electrical,clocks`` there; ``make
+lane-handoff`` then rebuilt the same files (the SS view compares equal)
+in the build folder. ``signoff run signoff/trc_lane.toml --record`` on it
+(commit 04dce42): SIGNOFF PASS, 28 checks passed and 6 not applicable;
+setup +0.0033 ns, hold +0.0080 ns, 32.839 mW, 209,620 um of wire. The two
+failing runs wrote their figures to ``runs/signoff.csv`` too; the passing
+run's replaced them.

@@ -54,8 +54,10 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     dict set signatures [$net getName] [net_signature $net]
 }
+set locations  [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [$inst getLocation]
 }
 
 # ----------------------------------------------------------------------------
@@ -126,6 +128,60 @@ foreach net [$block getNets] {
     }
 }
 puts "ECO ($mode) nets changed: $changed"
+
+# Wires of the nets on the row neighbours of every new, resized or moved
+# cell go too. A func pass that cleared only the changed nets stopped in
+# detailed routing on a register pin beside new hold buffers that had no
+# access point (DRT-1231), on a net that it had not changed.
+proc neighbour_nets {halo_x halo_y} {
+    set block [ord::get_db_block]
+    set bin   5000
+    set bins  [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isFiller] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+            for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+                dict lappend bins $x,$y $inst
+            }
+        }
+    }
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::masters $name] && [dict get $::masters $name] eq [[$inst getMaster] getName]
+            && [dict get $::locations $name] eq [$inst getLocation]} continue
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $halo_x}]
+        set x1 [expr {[$box xMax] + $halo_x}]
+        set y0 [expr {[$box yMin] - $halo_y}]
+        set y1 [expr {[$box yMax] + $halo_y}]
+        for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+            for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+                if {![dict exists $bins $x,$y]} continue
+                foreach other [dict get $bins $x,$y] {
+                    set near [$other getBBox]
+                    if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+                    foreach term [$other getITerms] {
+                        set net [$term getNet]
+                        if {$net eq "NULL" || [$net isSpecial]} continue
+                        dict set nets [$net getName] $net
+                    }
+                }
+            }
+        }
+    }
+    set cleared 0
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    return $cleared
+}
+puts "ECO ($mode) neighbour nets cleared: [neighbour_nets 500 -10]"
 global_route -end_incremental {*}$incremental_bounds -verbose \
     -congestion_report_file $report_dir/${prefix}_congestion.rpt
 
@@ -135,10 +191,25 @@ global_route -end_incremental {*}$incremental_bounds -verbose \
 if {$changed > 0} {
     set_thread_count 8
     set_routing_layers -signal $top_min_layer-$top_max_layer -clock $top_min_layer-$top_max_layer
-    detailed_route \
-        -output_drc           $report_dir/${prefix}_drc.rpt \
-        -drc_report_iter_step 5 \
-        -verbose 1
+    write_db $stage_dir/${result}_placed.odb
+    # A pin left without an access point stops the router (DRT-1231): the
+    # nets of a wider ring of neighbours are then cleared and the route
+    # runs once more.
+    if {[catch {
+        detailed_route \
+            -output_drc           $report_dir/${prefix}_drc.rpt \
+            -drc_report_iter_step 5 \
+            -verbose 1
+    } failure]} {
+        if {![string match "*DRT-1231*" $failure]} {
+            error $failure
+        }
+        puts "ECO ($mode) detailed route stopped ($failure), neighbour nets cleared: [neighbour_nets 2000 300]"
+        detailed_route \
+            -output_drc           $report_dir/${prefix}_drc.rpt \
+            -drc_report_iter_step 5 \
+            -verbose 1
+    }
     set_thread_count $threads
 
     set violations 0

@@ -25,49 +25,60 @@ final database of the func ECO (build of 28bf78f), is in
 ## Status
 
 **The lane is signed off; the block is not.** `signoff run
-signoff/trc_lane.toml` gives SIGNOFF PASS on the lane rebuilt from an empty
-build folder at commit 0b7fa23 (28 checks passed, 6 not applicable; setup
-+3.1 ps, hold +8.1 ps; record `lane_eco`). The lane of the earlier sign-off
-(commit fef7a99) did not rebuild to the same figures on a second machine,
-so its ECO now keeps a 5 ps setup margin.
+signoff/trc_lane.toml --record` gives SIGNOFF PASS on the lane rebuilt from
+an empty build folder at commit 04dce42 (28 checks passed, 6 not
+applicable; setup +3.3 ps, hold +8.0 ps, 32.839 mW; record `lane_eco`). On
+this third machine the lane's ECO had to keep 12 ps of setup margin in
+hold repair as well as in setup repair.
 
-The top, rebuilt on that lane (flow of commit f5ea9dc, whose stages up to
-the detailed route equal those of 62c4e30), routes with no overflowing
-gcell, and its detailed route ends with no violation after 13 passes
-(1 h 11 min, 475,347 um of wire). On the extracted parasitics before the
-ECO, setup is -96.9 ps at SS and hold -52.1 ps at FF, flat insertion
-631.3 ps and flat skew 120.2 ps (record `top_eco`). The ECO's func pass
-balances `clk_core` on the routed arrivals, repairs timing and routes its
-2,548 changed nets with no violation; its result reads setup -207.1 ps at
-SS and hold -22.0 ps at FF, flat insertion 619.8 ps and skew 100.1 ps:
-hold buffers that legalization spread through the spine, and port budgets
-left behind by the register groups that moved, cost the setup, and the
-lane delay step was too weak a cell (record `top_eco`). The shift pass
-found 646 shift-mode hold misses at FF (worst -231.7 ps) and was stopped
-for time, so this state's final database, GDS and hand-off views are
-built from the func pass alone (`TOP_FINAL_SOURCE=6_3_eco`), with
-shift-mode hold unrepaired. The full `signoff run signoff/trc_top.toml
---record` on it (commit 28bf78f) ends SIGNOFF FAIL: 25 checks pass (LVS,
-equivalence, bench, coverage, mutants, crossings, clocks, constraints,
-routing, grid, power and the rest), and electrical (slew), slack, ir and
-drc fail; the four now stand in `signoff/pending` with their figures, and
-the run has not been repeated since they were listed. A plain
-`make top-final` builds the final from the shift pass instead. DRC
-found 58 markers of M9's 2 um maximum width along the spine's power mesh
-in the 336 windows that the deck drew. The block is not signed off. The
-gate-level shift simulation found a design fault, review finding N7,
-which commit 112fd1f fixes; the shift simulation then passes at both
-levels (record `shift_sim`), and again on the top's final netlists
-(record `top_eco`).
+The top was built again from an empty folder with the fixes that the last
+sign-off called for (commit 589a130, record `top_closure`): M9 straps at
+the deck's 2 um maximum, the spine's M6 straps cut west of the central gap
+where the global route overflowed, the stagger muxes' select nets buffered
+in the tree stage, the shift-mode port budgets counted at the phase
+clocks, and the ECO reading its SDC again after the clock balance. The
+global route has no overflowing gcell, and the detailed route ends with no
+violation after 14 passes (55 min, 470,386 um). The func ECO repaired
+setup and hold on the estimate, but both attempts to route its 2,500
+changed nets stopped (DRT-1231 on a pin left without an access point, then
+DRT-0206 on a port net), so the final database, GDS and hand-off views of
+this state come from the routed database without any ECO
+(`TOP_FINAL_SOURCE=6_2_route`). The top's stages up to the detailed route
+ran on the lane views from before the lane's last ECO change, the later
+stages on the signed-off lane's (record `top_closure`).
+
+`signoff run signoff/trc_top.toml --record` on that final (commit 04dce42,
+the lane of 04dce42) ends SIGNOFF FAIL: 23 checks pass, among them LVS,
+equivalence, bench, coverage, mutants, crossings, routing, grid, power and
+constraints. DRC found no judged marker now that M9 keeps to 2 um, and
+failed only because its pending row had nothing left to excuse; the row is
+gone. Two checks fail outside the pending list: macros, because the top was
+routed on the earlier lane abstract, and clocks, with a 160 ps clock-pin
+slew at TT on tap FIFO 1's registers, which the unfinished ECO's clock
+balance would have given a leaf buffer of their own. Both are now pending
+rows. Electrical, slack and ir are open: setup -77.1 ps at SS, hold
+-41.3 ps at FF in func and capture and -81.7 ps at FF in shift (from
+-599.7 ps in the last run, now between phases instead of at the ports),
+53 slew pins at SS, and a static drop of 2.93% against 2%. The ir check
+feeds each lane's current in at the middle of each of its pin shapes, so
+its figure follows where the top's M7 straps cross the lanes' centres
+(`tool:` row in `signoff/pending`, record `top_closure`); the project's own
+IR run stands in. Flat skew is met on a routed top for the first time
+(84.6 ps against 100 ps); flat insertion is not (640.1 ps against 595 ps).
+The block is not signed off. The gate-level shift simulation found a
+design fault, review finding N7, which commit 112fd1f fixes; the shift
+simulation then passes at both levels (record `shift_sim`), and again on
+this final's netlists.
 
 **RTL freeze** is declared at commit 112fd1f, with the lane outline of
 166.482 x 105.840 um and the die outline of 725.328 x 223.830 um. A later RTL
 change needs a reason from a report, a review or a failing test. The lane's
 RTL has not changed since its signed-off build.
 
-The figures come from commit 0b7fa23 for the lane (its rebuild) and, for
-the top, from its build on that lane with the flow of f5ea9dc and the
-final stage of 28bf78f, unless a row names another. Each names its run: a bench run (`+test=NAME`),
+The figures come from commit 04dce42 for the lane and, for the top, from
+its build with the flow of 589a130 up to the detailed route and its final
+from the routed database (record `top_closure`), unless a row names
+another. Each names its run: a bench run (`+test=NAME`),
 a `signoff run`, a record in `runs/`, or one of the project's own checks.
 
 | target | limit | measured | run | state |
@@ -78,18 +89,18 @@ a `signoff run`, a record in `runs/`, or one of the project's own checks.
 | mutants | 26 of 30, 14 of 20 in control | both pass with 49 caught after the new bench tests; one survivor a level, each shown not visible at the top's ports | `signoff run --only bench,coverage,mutants` on commit 567110e | met |
 | coverage | 90% of lines and branches | lane 99.63% and 99.55%, top 99.72% and 99.66% | `signoff run --only coverage` (CI) | met |
 | four-state reset | no unknown control output | none unknown; the case without reset is seen to fail | `scripts/four_state.sh` (CI) | met |
-| lane sign-off | SIGNOFF PASS | PASS: setup +3.1 ps, hold +8.1 ps, DRC and LVS clean, 32.89 mW | `signoff run` on the rebuild of 0b7fa23 (`lane_eco`) | met |
-| lane static IR | 0.4% at the workload's power | 0.242% VDD, 0.276% VSS | `signoff run` on the rebuild of 0b7fa23 | met |
+| lane sign-off | SIGNOFF PASS | PASS: setup +3.3 ps, hold +8.0 ps, DRC and LVS clean, 32.839 mW | `signoff run` on the rebuild of 04dce42 (`lane_eco`) | met |
+| lane static IR | 0.4% at the workload's power | 0.239% VDD, 0.272% VSS | `signoff run` on the rebuild of 04dce42 | met |
 | lane insertion and skew shares | 255 ps (268 ps derated), 50 ps | 301.6 ps derated late at SS, skew 34.0 ps (rebuild of 0b7fa23) | `lane_eco` | insertion share missed, skew met |
 | top trunk, placement parasitics | 280 ps (294 ps derated), lanes within 20 ps | 276.2 to 277.8 ps, 1.7 ps apart after the tree (commit 89b1c34) | `top_global_route` | met on placement parasitics only |
-| flat insertion and skew | 595 ps and 100 ps | 625.1 ps and 105.3 ps at SS, flat, on the final database (func ECO only); 631.3 ps and 120.2 ps extracted before the ECO | `make clock-insertion` (`top_eco`) | open |
-| top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | 334.3 ps to a lane pin, pins 28.5 ps apart, flat on the final database; 285.9 to 308.3 ps, 22.4 ps apart, before the ECO, whose lane delay step overshot | `make clock-insertion`, `top_eco` | open |
-| top routing | no overflow, no router violation | no overflowing gcell; detailed route with no violation after 13 passes, the func ECO's 2,548 nets with none after 8 | `top_eco` | met |
-| top sign-off, flat timing | SIGNOFF PASS, no negative slack | flat: setup -195.9 ps SS, hold -22.0 ps FF in func and capture, shift-mode hold -313.3 ps at SS and -245.2 ps at FF; sign-off: setup -176.2 ps SS, hold -22.0 ps FF in func, shift-mode hold -599.7 ps at SS (shift pass not run) | `make -k flat-timing`, `signoff run` (`top_eco`) | open |
-| scan chains | at most 300 flops, within 10%, no phase over 30% | 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `scripts/check_chains.py` on both levels (`shift_sim`; the top's chains again on its scan database of commit b980b4e) | met |
-| shift simulation | every chain shifts, capture between loads | PASS at both levels: 164 chains, 40,117 flops loaded, captured and unloaded | `make shift-sim-top` on the top's final netlist (`top_eco`); the lane in `shift_sim` | met |
+| flat insertion and skew | 595 ps and 100 ps | 640.1 ps and 84.6 ps at SS, flat, on the final database (routed, no ECO); the last build's func ECO reached 625.1 ps and 105.3 ps | `make clock-insertion` (`top_closure`, `top_eco`) | skew met, insertion open |
+| top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | 332.4 ps to a lane pin, pins 20.4 ps apart, flat on the final database | `make clock-insertion` (`top_closure`) | open |
+| top routing | no overflow, no router violation | no overflowing gcell; detailed route with no violation after 14 passes; the ECO's route stopped twice (DRT-1231, DRT-0206) | `top_closure` | met for the route, ECO open |
+| top sign-off, flat timing | SIGNOFF PASS, no negative slack | flat: setup -77.1 ps SS, hold -34.8 ps SS and -30.8 ps FF in func and capture, shift-mode hold -73.6 ps SS and -81.7 ps FF, all between registers; sign-off: SIGNOFF FAIL, setup -77.1 ps SS, hold -41.3 ps FF in func, shift-mode hold -81.7 ps FF; the final has no ECO | `make -k flat-timing`, `signoff run` (`top_closure`) | open |
+| scan chains | at most 300 flops, within 10%, no phase over 30% | 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `make check-chains-top` (both levels) on the final databases (`top_closure`) | met |
+| shift simulation | every chain shifts, capture between loads | PASS at both levels: 164 chains, no unknown on `scan_out` after the first load | `make shift-sim-top` on the final netlists (`top_closure`); the lane in `shift_sim` | met |
 | `scan_en` multicycle of the flow constraints | a proof or a bench assertion | asserted by the shift bench at both levels, and seen failing with `clk_core` running through a shift | `shift_sim` | met |
-| SLVT share | at most 28% | lane 10.19%, top 6.46%, flat 9.82% of cells | `make slvt-share` on the final databases (`top_eco`) | met |
+| SLVT share | at most 28% | lane 9.29%, top 6.50%, flat 9.02% of cells | `make slvt-share` on the final databases (`top_closure`) | met |
 | static IR per rail, both workloads | lane 0.5%, top 2.5%, flat 3% at 1.25 times power | top 1.834% VDD and 1.919% VSS dense, 0.557% and 0.577% shift; flat 1.861% and 1.856% dense, 0.540% and 0.562% shift, on the final database; lane 0.403% dense, 0.100% shift (lane build of fef7a99) | `make ir-top ir-flat` (`top_eco`), `ir_workloads` for the lane | met by the own runs; `signoff run` reads 3.25% at the top against its 2% (pending) |
 | lane starting utilization | 53% | 52.9% | floorplan check (CI) | met |
 | top channels | at most 12 um | 11.84 to 11.91 um, spine 11.88 um | floorplan check (CI) | met |
@@ -146,29 +157,30 @@ neither wrapped nor repeated by these checks.
 Every miss of a check that runs stands in `signoff/pending` with its figure.
 Beyond those, the following are open:
 
-- the top's timing after its ECO: setup -207.1 ps at SS after the func
-  pass, from hold buffers that legalization moved up to 92.5 um through the
-  spine and from port budgets left behind by the register groups that the
-  clock balance moved; the ECO is to legalize and route its hold buffers
-  before it judges setup, and to read the constraints again after the
-  clock balance (record `top_eco`);
-- the shift-mode ECO pass: 646 hold misses at FF, worst -231.7 ps, not
-  repaired in this state, whose final is built from the func pass alone;
-- 58 DRC markers of M9's 2 um maximum width along the spine's power
-  mesh (`signoff run`, drc);
-- 132 pins over the slew limit at SS, the worst the select inputs of the
-  regional stagger mux copies (3.79 ns), whose shared nets span the die
-  unbuffered, and one capacitance miss (`signoff run`, electrical);
-- flat insertion and skew: 625.1 ps and 105.3 ps on the final database,
-  against 595 ps and 100 ps. The routed trunk's segment west of the centre
-  zigzags between M2 and M6 through the spine's busiest cut, and far leaf
-  buffers and the routed wires spread the register groups. Attempts so
-  far: regional copies of the stagger muxes (met on placement parasitics
+- the top's ECO: its func pass repairs setup and hold on the estimate
+  (1,380 hold buffers, moved up to 95.1 um by legalization), but its
+  detailed route stopped twice, on DRT-1231 (a register pin without an
+  access point, on a net the ECO had not changed) and, after the wider
+  clearing and second route now in `flow/trc_top/eco.tcl`, on DRT-0206
+  (port net `tap1_tdata[18]` left unconnected). Until it routes, the
+  final is the routed database without repair, the shift pass has not
+  run, and the clock balance's leaf copies are missing (record
+  `top_closure`);
+- the top was routed on the lane abstract before the lane's last ECO
+  change, so `make` rebuilds the top from its floorplan on the current
+  lane;
+- the static IR that `signoff run` reads at the top follows where the M7
+  straps cross the lanes' centres (a `tool:` row); placing the straps to
+  suit that model is not done, since the lane draws its current along all
+  of its straps;
+- flat insertion: 640.1 ps on this final, against 595 ps (625.1 ps on the
+  last build's ECO'd final); flat skew is met at 84.6 ps. Attempts so far:
+  regional copies of the stagger muxes (met on placement parasitics
   only), the clock layer range with the M6 estimate, and the ECO's clock
-  balance on the routed arrivals (631.3 to 619.8 ps and 120.2 to 100.1 ps
-  in the ECO's own report); the balance's lane delay used the small delay
-  cell on two lane pins and overshot by 20 ps, and wants the trunk's
-  repeater at the column's end buffer;
+  balance on the routed arrivals, whose lane delay now copies the
+  column's end buffer; the trunk still reaches the lane pins at 332.4 ps
+  against its 294 ps share, which leaves the lane 262.6 ps where its own
+  tree takes 288.0 ps;
 - the top's placement is not fenced, so the tap FIFOs and the coverage
   FIFOs stand where their connections pull them, not in the order along
   the spine that the specification plans;
@@ -179,8 +191,9 @@ Beyond those, the following are open:
   about 20 core edges, so `window_valid`'s clear condition stuck at 0 is
   masked; the bench's ten runs took 42 s on the loaded machine, over the
   40 s that sign-off suggests, and are to be timed on a quiet one;
-- the top and flat IR runs on the routed top, and IR from windowed activity
-  at full pixel rate;
+- the flat and lane IR runs on this final (the last ones are on the
+  builds of record `top_eco`), and IR from windowed activity at full
+  pixel rate;
 - the lane's scan stage keeps its own copies of the procedures that
   `flow/scan_common.tcl` now shares, and the two levels' stream, final and
   ECO scripts repeat each other in part (the top's ECO now copies the
