@@ -48,6 +48,6 @@ lane, hold margin too   04dce42 SIGNOFF PASS      +3.3     0          +8.0   0  
 top GRT, no M6 cut      \       GRT, stopped      \        \          \      62       \     \             top_closure
 top GRT stage           589a130 GRT               -27.3    -871       -39.3  0        \     5,449         top_closure
 top detailed route      589a130 route, extracted  -77.1    -7,973     -62.1  0        0     5,449         top_closure
-top func ECO, twice     04dce42 ECO, stopped      \        \          \      0        \     \             top_closure
+top func ECO, twice     0017425 ECO, stopped      \        \          \      0        \     \             top_closure
 top sign-off, no ECO    04dce42 SIGNOFF FAIL      -77.1    -7,973     -81.7  0        0     5,449         top_closure
 ======================= ======= ================= ======== ========== ====== ======== ===== ============= ====================
