@@ -296,7 +296,11 @@ R7       The four-state simulation passes. The phase order is checked by
 R11, S5  The own IR runs of both workloads exist for lane, top and flat,
          with activity from netlist simulation; top and flat on the routed
          top's final database (1.919% and 1.861% at the dense workload,
-         run record top_eco), the lane on its build of fef7a99.
+         run record top_eco), the lane on its build of fef7a99. The top's
+         run on the final of commit 589a130 reads 1.856% (run record
+         top_closure); sign-off's own ir check reads 2.93% there, with a
+         model that takes each lane's current in at the middle of its pin
+         shapes (a pending row).
 R12      The lane's global route has no overflow and the lane passes
          sign-off.
 R13      Open. Met on placement parasitics after the top's tree of commit

@@ -222,8 +222,14 @@ The project's own checks on the same final:
     PASS: lane 9.29%, top 6.50%, flat 9.02% of cells in SLVT; 164 chains
     of 227 to 247 flops, phases 24.8% to 25.2%.
 
-``make ir-top``
-    IR_SUMMARY
+``make ir-top`` (1.25 times the power of each workload)
+    PASS: dense 1.720% on VDD and 1.856% on VSS, shift 0.627% and 0.621%
+    (limit 2.5%); 181.6 mW dense and 37.9 mW shift before the factor, each
+    lane 20.5 to 21.2 mW dense (``build/ir/top_*/ir_summary.txt``, maps in
+    ``doc/pictures/ir_top_*.png``). VSS's worst, and in shift both rails'
+    worst, now lies at x = 351.3 to 351.9 um at the spine's lower edge, in
+    the M6 cut west of the central gap, where the rails are fed from the M5
+    columns about 16 um apart: 11.7 mV at the dense workload.
 
 Not run on this final: ``make ir-flat`` and ``make ir-lane``, for the
 session's time; their last figures are those of record ``top_eco`` and

@@ -101,7 +101,7 @@ a `signoff run`, a record in `runs/`, or one of the project's own checks.
 | shift simulation | every chain shifts, capture between loads | PASS at both levels: 164 chains, no unknown on `scan_out` after the first load | `make shift-sim-top` on the final netlists (`top_closure`); the lane in `shift_sim` | met |
 | `scan_en` multicycle of the flow constraints | a proof or a bench assertion | asserted by the shift bench at both levels, and seen failing with `clk_core` running through a shift | `shift_sim` | met |
 | SLVT share | at most 28% | lane 9.29%, top 6.50%, flat 9.02% of cells | `make slvt-share` on the final databases (`top_closure`) | met |
-| static IR per rail, both workloads | lane 0.5%, top 2.5%, flat 3% at 1.25 times power | top 1.834% VDD and 1.919% VSS dense, 0.557% and 0.577% shift; flat 1.861% and 1.856% dense, 0.540% and 0.562% shift, on the final database; lane 0.403% dense, 0.100% shift (lane build of fef7a99) | `make ir-top ir-flat` (`top_eco`), `ir_workloads` for the lane | met by the own runs; `signoff run` reads 3.25% at the top against its 2% (pending) |
+| static IR per rail, both workloads | lane 0.5%, top 2.5%, flat 3% at 1.25 times power | top 1.720% VDD and 1.856% VSS dense, 0.627% and 0.621% shift, on this final; flat 1.861% and 1.856% dense, 0.540% and 0.562% shift, on the last build's final (`top_eco`); lane 0.403% dense, 0.100% shift (lane build of fef7a99) | `make ir-top` (`top_closure`), `make ir-flat` (`top_eco`), `ir_workloads` for the lane | met by the own runs; `signoff run` reads 2.93% at the top against its 2% (`tool:` row) |
 | lane starting utilization | 53% | 52.9% | floorplan check (CI) | met |
 | top channels | at most 12 um | 11.84 to 11.91 um, spine 11.88 um | floorplan check (CI) | met |
 
@@ -135,7 +135,7 @@ database and reruns only when the content of its inputs changes.
 | `make lane-final lane-abstract` | lane synthesis through placement, scan, clock tree, global and detailed routing, the ECO stage, fill and GDS, then its abstract and SS, TT and FF timing views |
 | `make lane-handoff` | the lane's GDS, LEF, Liberty, netlist, SPEF and resolved SDC of each mode in `build/handoff/trc_lane` |
 | `make top-cts` | top synthesis, floorplan, power grid, placement, scan and clock trees |
-| `make top-final top-handoff` | the top's global and detailed routing, ECO, fill, merged GDS and hand-off views (stops at global routing today) |
+| `make top-final top-handoff` | the top's global and detailed routing, ECO, fill, merged GDS and hand-off views; the ECO's detailed route stops today (record `top_closure`), and `TOP_FINAL_SOURCE=6_2_route` builds the final from the routed database instead |
 | `make ir-lane ir-top ir-flat` | static IR of both workloads at each level, with maps |
 | `make flat-timing clock-insertion slvt-share` | the project's own flat timing, flat insertion and skew, and SLVT share checks |
 | `make check-chains-lane check-chains-top shift-sim-lane shift-sim-top` | the chain map check and the gate-level shift simulation |
