@@ -42,7 +42,7 @@ lane rebuild, ECO       90818ad GDS, ECO          -1.8     -1.9       +4.8   0  
 lane rebuild, sign-off  0b7fa23 SIGNOFF PASS      +3.1     0          +8.1   0        0     4,702         lane_eco
 top GRT stage           62c4e30 GRT               -45.1    -2,350     -35.1  0        \     5,442         top_eco
 top detailed route      62c4e30 route, extracted  -96.9    -9,317     -52.1  0        0     5,442         top_eco
-lane, ECO 5 ps margin  42c3b3c SIGNOFF FAIL      -4.5     -6.0       +8.0   0        0     4,703         lane_eco
+lane, ECO 5 ps margin   42c3b3c SIGNOFF FAIL      -4.5     -6.0       +8.0   0        0     4,703         lane_eco
 lane, ECO 12 ps setup   589a130 SIGNOFF FAIL      -2.0     -2.0       +8.0   0        0     4,703         lane_eco
 lane, hold margin too   04dce42 SIGNOFF PASS      +3.3     0          +8.0   0        0     4,703         lane_eco
 top GRT, no M6 cut      \       GRT, stopped      \        \          \      62       \     \             top_closure

@@ -24,7 +24,7 @@ M9 width (drc, M9.W.5)
 Select nets of the stagger muxes (electrical)
     Every mode holds the mux selects by case analysis, so the timer gave
     their nets no slew and no repair buffered them, while sign-off judged
-    132 pins over the slew limit on them. The tree stage now repairs design
+    132 pins over the slew limit, the worst on these nets (3.79 ns). The tree stage now repairs design
     rules with ``test_mode``, ``scan_en`` and the select pins free, while
     the copies are still free to be reconnected: 10 slew and 1 capacitance
     violations, 41 buffers in 10 nets (``cts.log``).
@@ -54,7 +54,7 @@ database 720 nets crossed x = 352.5 um, against 621 at 340 um and 604 at
 374 um. The halo pins of lanes 1 and 6 end there: lane 1's right halo pins
 and lane 6's left ones (the lane is turned R180) stand at x = 328 to
 353.3 um, and their nets turn east into the spine 3.5 um short of the
-central gap. Two probes on that tree:
+central gap. The probes:
 
 =============================================== ============ ========== ======================
 global route probe                              overflowing  wire, um   clock
@@ -62,11 +62,11 @@ global route probe                              overflowing  wire, um   clock
 20 iterations (the stage)                       62 gcells    564,561    \
 50 iterations                                   0            612,282    west lanes' pins
                                                                         555 to 654 ps at FF
-HB*xp67 hold cells freed (676 hold buffers      0            540,806    setup -146.4 ps SS
-in place of 1,188), 30 iterations
+HB*xp67 hold cells freed, 30 iterations         0            540,806    setup -146.4 ps SS
 =============================================== ============ ========== ======================
 
-The router cleared the overflow with 50 iterations only by sending the
+The third probe ran on a tree of its own, built with the hold cells
+freed. The router cleared the overflow with 50 iterations only by sending the
 trunk to the four western lanes round a detour (lane pins 555 to 654 ps at
 FF against 164 to 191 ps), so more iterations are no fix. The hold cells
 halved the hold buffers in the coverage split beside the cut, but hold
@@ -89,8 +89,8 @@ Static IR in sign-off
 ``signoff run`` on the final of 28bf78f read 3.25% on VDD at the lanes,
 against its 2%, where the project's own solver read 1.834% at 1.25 times
 the dense workload's power. A probe with OpenROAD's ``analyze_power_grid``
-on the power-grid database of commit 589a130 (a probe script, not kept; the same layer
-and via resistances, the M9 pins as ideal supplies, each lane at the
+on the power-grid database of commit 589a130 (a probe script, not kept;
+the same layer and via resistances, the M9 pins as ideal supplies, each lane at the
 32.84 mW of its own sign-off and no other load) read 2.94%, and split the
 lanes in two:
 
@@ -105,12 +105,13 @@ The drop follows the distance from each lane's centre to the nearest M7
 strap. That fits a solver that takes a macro's current in at one node in
 the middle of each pin shape, as OpenROAD's ``ir_network.cpp`` reads, so
 that each of a lane's 19 M6 straps feeds its whole 2.7 mA through the via
-stacks next to the lane's centre. The M7 straps stand 0.8 to 1.1 um from the centres of lanes 1, 3,
-4 and 6 and 4.4 to 4.8 um from those of lanes 0, 2, 5 and 7, and moving
-them half a pitch swaps the two groups. The lane's own grid takes its
-current from all of some 300 via stacks on its straps. Sign-off's figure
-for the top therefore follows where the straps cross the lanes' centres,
-not the grid's strength. The own solver spreads each lane's current along
+stacks next to the lane's centre. The M7 straps stand 0.8 to 1.1 um from
+the centres of lanes 1, 3, 4 and 6 and 4.4 to 4.8 um from those of lanes
+0, 2, 5 and 7, and moving them half a pitch swaps the two groups. In the
+layout a lane draws its current through all of the 315 to 404 via stacks
+that land on its straps (counted on the same database). Sign-off's figure
+for the top therefore depends on where the straps cross the lanes'
+centres about as much as on the grid. The own solver spreads each lane's current along
 its pins every 2 um and stands in for the ir check (``make ir-top
 ir-flat``).
 
@@ -154,7 +155,7 @@ The func ECO
     the same pin; the second passed that point but ended in DRT-0206, a
     connectivity error on ``tap1_tdata[18]``, whose port pin the new wires
     did not reach. Neither attempt wrote a routed database; each took about
-an hour, most of it in the detailed route.
+    an hour, most of it in the detailed route.
 
 The final database
     For the session's time, ``make -o build/trc_top/6_2_route.odb
