@@ -232,6 +232,11 @@ The project's own checks on the same final:
     the M6 cut west of the central gap, where the rails are fed from the M5
     columns about 16 um apart: 11.7 mV at the dense workload.
 
-Not run on this final: ``make ir-flat`` and ``make ir-lane``, for the
-session's time; their last figures are those of record ``top_eco`` and
-``ir_workloads``.
+``make ir-flat``
+    PASS: dense 1.629% on VDD and 1.813% on VSS, shift 0.613% and 0.611%
+    (limit 3%), the worst again in the M6 cut except VDD dense
+    (``build/ir/flat_*/ir_summary.txt``, maps in
+    ``doc/pictures/ir_flat_*.png``).
+
+Not run on this build: ``make ir-lane``; its last figures are those of
+record ``ir_workloads``.

@@ -101,7 +101,7 @@ a `signoff run`, a record in `runs/`, or one of the project's own checks.
 | shift simulation | every chain shifts, capture between loads | PASS at both levels: 164 chains, no unknown on `scan_out` after the first load | `make shift-sim-top` on the final netlists (`top_closure`); the lane in `shift_sim` | met |
 | `scan_en` multicycle of the flow constraints | a proof or a bench assertion | asserted by the shift bench at both levels, and seen failing with `clk_core` running through a shift | `shift_sim` | met |
 | SLVT share | at most 28% | lane 9.29%, top 6.50%, flat 9.02% of cells | `make slvt-share` on the final databases (`top_closure`) | met |
-| static IR per rail, both workloads | lane 0.5%, top 2.5%, flat 3% at 1.25 times power | top 1.720% VDD and 1.856% VSS dense, 0.627% and 0.621% shift, on this final; flat 1.861% and 1.856% dense, 0.540% and 0.562% shift, on the last build's final (`top_eco`); lane 0.403% dense, 0.100% shift (lane build of fef7a99) | `make ir-top` (`top_closure`), `make ir-flat` (`top_eco`), `ir_workloads` for the lane | met by the own runs; `signoff run` reads 2.93% at the top against its 2% (`tool:` row) |
+| static IR per rail, both workloads | lane 0.5%, top 2.5%, flat 3% at 1.25 times power | top 1.720% VDD and 1.856% VSS dense, 0.627% and 0.621% shift; flat 1.629% and 1.813% dense, 0.613% and 0.611% shift, on this final; lane 0.403% dense, 0.100% shift (lane build of fef7a99) | `make ir-top ir-flat` (`top_closure`), `ir_workloads` for the lane | met by the own runs; `signoff run` reads 2.93% at the top against its 2% (`tool:` row) |
 | lane starting utilization | 53% | 52.9% | floorplan check (CI) | met |
 | top channels | at most 12 um | 11.84 to 11.91 um, spine 11.88 um | floorplan check (CI) | met |
 
@@ -191,9 +191,8 @@ Beyond those, the following are open:
   about 20 core edges, so `window_valid`'s clear condition stuck at 0 is
   masked; the bench's ten runs took 42 s on the loaded machine, over the
   40 s that sign-off suggests, and are to be timed on a quiet one;
-- the flat and lane IR runs on this final (the last ones are on the
-  builds of record `top_eco`), and IR from windowed activity at full
-  pixel rate;
+- the lane IR run on this build (the last one is on the build of
+  fef7a99), and IR from windowed activity at full pixel rate;
 - the lane's scan stage keeps its own copies of the procedures that
   `flow/scan_common.tcl` now shares, and the two levels' stream, final and
   ECO scripts repeat each other in part (the top's ECO now copies the
