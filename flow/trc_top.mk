@@ -129,7 +129,9 @@ $(TOP_DIR)/6_2_route.odb: $(TOP_DIR)/6_2_route.stamp $(TOP_DIR)/6_1_global_route
 
 top-route: $(TOP_DIR)/6_2_route.odb
 
-# Repair on the routed database with extracted parasitics
+# Repair on the routed database with extracted parasitics; the func pass
+# and the shift pass place their changes, and one route builds every
+# signal wire again from the shift pass's global route
 $(TOP_DIR)/6_3_eco.stamp: $(TOP_DIR)/6_2_route.stamp FORCE
 	$(call content_stamp,$@,$(TOP_DIR)/6_2_route.stamp $(TOP_SCRIPTS)/eco_extract.tcl $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/clock_balance.tcl $(TOP_SCRIPTS)/routing.tcl $(TOP_COMMON) $(TOP_SDC))
 
@@ -137,24 +139,29 @@ $(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/6_3_eco.stamp $(TOP_DIR)/6_2_route.odb
 	$(call top_openroad,eco_extract)
 	$(call top_openroad,eco,ECO_MODE=func,_func)
 
-# Hold repair of the shift mode on the func ECO's result
+# Hold repair of the shift mode on the func pass's result
 $(TOP_DIR)/6_4_eco_shift.stamp: $(TOP_DIR)/6_3_eco.stamp FORCE
 	$(call content_stamp,$@,$(TOP_DIR)/6_3_eco.stamp)
 
 $(TOP_DIR)/6_4_eco_shift.odb: $(TOP_DIR)/6_4_eco_shift.stamp $(TOP_DIR)/6_3_eco.odb
 	$(call top_openroad,eco,ECO_MODE=shift,_shift)
 
-top-eco: $(TOP_DIR)/6_4_eco_shift.odb
+# Detailed route of both passes' changes
+$(TOP_DIR)/6_5_eco_route.stamp: $(TOP_DIR)/6_4_eco_shift.stamp FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/6_4_eco_shift.stamp $(TOP_SCRIPTS)/eco_route.tcl)
+
+$(TOP_DIR)/6_5_eco_route.odb: $(TOP_DIR)/6_5_eco_route.stamp $(TOP_DIR)/6_4_eco_shift.odb
+	$(call top_openroad,eco_route)
+
+top-eco: $(TOP_DIR)/6_5_eco_route.odb
 
 # Fill, final database, DEF, netlist and parasitics, then the GDS with the
 # lane's layout merged in
 TOP_LANE_GDS := $(LANE_VIEW_DIR)/final.gds
 
-# The final database follows the shift pass. TOP_FINAL_SOURCE names an
-# earlier stage instead: 6_3_eco for the func pass alone, whose shift-mode
-# hold is then unrepaired, or 6_2_route for the routed database without
-# any ECO.
-TOP_FINAL_SOURCE ?= 6_4_eco_shift
+# The final database follows the ECO route. TOP_FINAL_SOURCE = 6_2_route
+# names the routed database without any ECO instead.
+TOP_FINAL_SOURCE ?= 6_5_eco_route
 
 $(TOP_DIR)/6_final.stamp: $(TOP_DIR)/$(TOP_FINAL_SOURCE).stamp FORCE
 	$(call content_stamp,$@,$(TOP_DIR)/$(TOP_FINAL_SOURCE).stamp $(TOP_SCRIPTS)/final.tcl $(TOP_COMMON) $(TOP_SDC))

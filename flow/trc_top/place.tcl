@@ -65,9 +65,15 @@ write_db $stage_dir/4_1_global_place.odb
 # Repair and legalization
 # ----------------------------------------------------------------------------
 # Each tie cell drives only nearby pins, since one tie net spanned the die
-# from lane 7 to lane 0 with a 9 ns slew
+# from lane 7 to lane 0 with a 9 ns slew. The wrappers' cells are let go
+# for this: repair_tie_fanout passes over pins of dont_touch cells, and the
+# four shift phase gates' test enables then shared one tie cell 270 um
+# away, at a 0.53 ns slew (run record top_closure).
+set wrapper_cells [get_cells -hierarchical {*u_gate *u_select *u_select_invert}]
+unset_dont_touch $wrapper_cells
 repair_tie_fanout -separation 5 $tie_low_cell/L
 repair_tie_fanout -separation 5 $tie_high_cell/H
+set_dont_touch $wrapper_cells
 estimate_parasitics -placement
 repair_design
 # The global placer leaves some port buffers in the cell-free outer ends of
