@@ -124,6 +124,43 @@ if {[llength $gate_nets] > 0} {
     unset_dont_touch $gate_nets
 }
 
+# ----------------------------------------------------------------------------
+# New cells over a lane
+# ----------------------------------------------------------------------------
+# A port over a lane reaches its loads across the lane on M7, and the
+# lane's pins face the spine. Repair puts a new cell on such a net at its
+# driver, the port, where no row is, and legalization then took it to the
+# nearest channel, up to 92 um aside. Each new cell over a lane, or between
+# a lane and the die edge, goes to the lane's spine edge first, at the same
+# x, where the net's loads are.
+proc move_off_lanes {masters} {
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+    set spans [lmap lane [lane_instances] {$lane getBBox}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $masters [$inst getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach span $spans {
+            if {$x <= [$span xMin] || $x >= [$span xMax]} continue
+            if {[$span yMax] < $middle && $y < [$span yMax]} {
+                $inst setLocation [$box xMin] [$span yMax]
+            } elseif {[$span yMin] > $middle && $y > [$span yMin]} {
+                $inst setLocation [$box xMin] [expr {[$span yMin] - [$box getDY]}]
+            } else {
+                continue
+            }
+            incr moved
+            break
+        }
+    }
+    return $moved
+}
+puts "ECO ($mode) new cells moved off the lanes: [move_off_lanes $masters]"
+
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
