@@ -119,7 +119,10 @@ if {$mode eq "shift"} {
         set_dont_touch $gate_nets
     }
 }
-repair_timing -hold -hold_margin 8 -skip_buffer_removal
+# 15 ps of margin: the route that follows builds every wire again, and
+# after the first whole ECO route of this build the fast corner's hold,
+# repaired with 8 ps, read -8.2 ps (tap ports to FIFO entries).
+repair_timing -hold -hold_margin 15 -skip_buffer_removal
 if {[llength $gate_nets] > 0} {
     unset_dont_touch $gate_nets
 }
