@@ -30,6 +30,35 @@ set_flow_rc
 
 set block [ord::get_db_block]
 
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at
+# 1, as the scan enable holds SE in shift, and leaves every register behind
+# it untimed: the shift pass of the first whole ECO route of this build saw
+# 182 hold misses where sign-off then found 1,019, among the tap FIFO
+# entries behind their gates. Such an enable is made a don't-care, as in
+# the project's flat timing, so that the gate passes its clock; the phase
+# gates, whose outputs are clock sources, stay as constrained. Called after
+# each reading of the SDC.
+proc hold_open_clock_gates {} {
+    suppress_msg 1521
+    set sources [lmap pin [concat {*}[lmap clock [all_clocks] {get_property $clock sources}]] {get_full_name $pin}]
+    set held {}
+    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+        set name [get_full_name $gate]
+        if {"$name/GCLK" in $sources} continue
+        foreach enable {ENA SE} {
+            set pin [get_pins $name/$enable]
+            if {[sta::pin_sim_logic_value $pin] eq "1"} {
+                lappend held $pin
+            }
+        }
+    }
+    if {[llength $held]} {
+        set_logic_dc $held
+    }
+    puts "clock gate enables held at 1 and made don't-care: [llength $held]"
+}
+hold_open_clock_gates
+
 set_top_global_routing
 set_top_horizontal_reserve
 set_top_clock_layers
@@ -94,11 +123,16 @@ if {$mode eq "func"} {
     proc ::set_load {args} {}
     proc ::set_driving_cell {args} {}
     read_top_sdc constraints/trc_top_$mode.sdc
+    hold_open_clock_gates
     rename ::set_load {}
     rename ::set_driving_cell {}
     rename ::set_load_plain ::set_load
     rename ::set_driving_cell_plain ::set_driving_cell
-    repair_design
+    # On the extracted parasitics repair_design left 16 drivers of the
+    # lane configuration nets between 330 and 357 ps against 320 ps (its
+    # own report after the pass); with 20% of slew margin its probe on the
+    # routed database of this build left none.
+    repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -repair_tns 100 -skip_buffer_removal
 }
 # The nets into the wrappers' clock gates stay as they are in the shift
