@@ -312,7 +312,9 @@ R13      Open. Met on placement parasitics after the top's tree of commit
          routed arrivals, the flat check on the final database reads
          625.1 ps and 105.3 ps (run record top_eco). On the routed top of
          commit 589a130 without ECO, skew is met at 84.6 ps and insertion
-         reads 640.1 ps (run record top_closure).
+         reads 640.1 ps (run record top_closure); on the final of the
+         whole ECO route of commit 6db6f20, 80.3 ps and 618.4 ps (run
+         record top_eco_route).
 R15, N2  The top's global routes of commit 261eaa6 and of the build of
          62c4e30 have no overflowing gcell and their detailed routes end
          with no violation, after the edge pins
@@ -321,6 +323,9 @@ R15, N2  The top's global routes of commit 261eaa6 and of the build of
          third build the cut overflowed again (62 gcells), until the
          spine's M6 straps were cut there too; the global and detailed
          routes of commit 589a130 are then clean (run record top_closure).
+         The route of commit ef25070 and the ECO route of commit 6db6f20
+         end with no violation, and sign-off's drc passes on that final
+         (run record top_eco_route).
 N7       Fixed in commit 112fd1f, and the shift simulation of the top
          passes.
 ======== ==================================================================

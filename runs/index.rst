@@ -50,4 +50,9 @@ top GRT stage           589a130 GRT               -27.3    -871       -39.3  0  
 top detailed route      589a130 route, extracted  -77.1    -7,973     -62.1  0        0     5,449         top_closure
 top func ECO, twice     0017425 ECO, stopped      \        \          \      0        \     \             top_closure
 top sign-off, no ECO    04dce42 SIGNOFF FAIL      -77.1    -7,973     -81.7  0        0     5,449         top_closure
+top GRT stage           ef25070 GRT               -11.4    -99.5      -24.3  0        \     5,443         top_eco_route
+top detailed route      ef25070 route             \        \          \      0        0     \             top_eco_route
+top ECO, whole route    ef25070 ECO route         -204.0   -3,955.5   -8.2   0        0     \             top_eco_route
+top ECO, whole route    6db6f20 ECO route         -118.6   -1,314.0   -4.5   0        0     \             top_eco_route
+top sign-off, ECO route 6db6f20 SIGNOFF OPEN      -73.4    \          -22.6  0        0     5,875         top_eco_route
 ======================= ======= ================= ======== ========== ====== ======== ===== ============= ====================

@@ -16,7 +16,7 @@ the project's own Yosys and OpenROAD Tcl flow.
 The signed-off lane, metals of its GDS (its rebuild of 0b7fa23, run record `lane_eco`): the two
 line buffers at the short ends, the kernel bank and forward-model store at
 the south edge and the pins on the north edge. The top's merged GDS, on the
-final database of the func ECO (build of 28bf78f), is in
+final of the ECO route (flow of 6db6f20), is in
 `doc/pictures/trc_top_final.png`, the top after placement in
 `doc/pictures/trc_top_placed.png`, the top's global-route overflow in
 `doc/pictures/trc_top_congestion.png` and the IR maps of both workloads in
@@ -31,44 +31,42 @@ applicable; setup +3.3 ps, hold +8.0 ps, 32.839 mW; record `lane_eco`). On
 this third machine the lane's ECO had to keep 12 ps of setup margin in
 hold repair as well as in setup repair.
 
-The top was built again from an empty folder with the fixes that the last
-sign-off called for (commit 589a130, record `top_closure`): M9 straps at
-the deck's 2 um maximum, the spine's M6 straps cut west of the central gap
-where the global route overflowed, the stagger muxes' select nets buffered
-in the tree stage, the shift-mode port budgets counted at the phase
-clocks, and the ECO reading its SDC again after the clock balance. The
-global route has no overflowing gcell, and the detailed route ends with no
-violation after 14 passes (55 min, 470,386 um). The func ECO repaired
-setup and hold on the estimate, but both attempts to route its 2,500
-changed nets stopped (DRT-1231 on a pin left without an access point, then
-DRT-0206 on a port net), so the final database, GDS and hand-off views of
-this state come from the routed database without any ECO
-(`TOP_FINAL_SOURCE=6_2_route`). The top's stages up to the detailed route
-ran on the lane views from before the lane's last ECO change, the later
-stages on the signed-off lane's (record `top_closure`).
+The top was built a fourth time, from its power grid on, with the lane of
+04dce42 (record `top_eco_route`). Its ECO now repairs and legalizes in two
+passes, func and shift, and a stage of its own routes every signal wire
+again from the shift pass's global route: the incremental route of the
+changed nets had stopped twice (DRT-1231, DRT-0206). The route stage and
+the ECO route both end with no violation (38 min and 56 min). The ECO
+that the final comes from is that of commit 6db6f20: new cells over a
+lane go to its spine edge before legalization, hold is repaired with
+15 ps of margin, the clock gates that the scan enable holds open are timed
+as gates, and design rules are repaired with slew and capacitance margin.
 
-`signoff run signoff/trc_top.toml --record` on that final (commit 04dce42,
-the lane of 04dce42) ends SIGNOFF FAIL: 23 checks pass, among them LVS,
-equivalence, bench, coverage, mutants, crossings, routing, grid, power and
-constraints. DRC found no judged marker now that M9 keeps to 2 um, and
-failed only because its pending row had nothing left to excuse; the row is
-gone. Two checks fail outside the pending list: macros, because the top was
-routed on the earlier lane abstract, and clocks, with a 160 ps clock-pin
-slew at TT on tap FIFO 1's registers, which the unfinished ECO's clock
-balance would have given a leaf buffer of their own. Both are now pending
-rows. Electrical, slack and ir are open: setup -77.1 ps at SS, hold
--41.3 ps at FF in func and capture and -81.7 ps at FF in shift (from
--599.7 ps in the last run, now between phases instead of at the ports),
-53 slew pins at SS, and a static drop of 2.93% against 2%. The ir check
-feeds each lane's current in at the middle of each of its pin shapes, so
-its figure follows where the top's M7 straps cross the lanes' centres
-(`tool:` row in `signoff/pending`, record `top_closure`); the project's own
-IR run stands in. Flat skew is met on a routed top for the first time
-(84.6 ps against 100 ps); flat insertion is not (640.1 ps against 595 ps).
-The block is not signed off. The gate-level shift simulation found a
-design fault, review finding N7, which commit 112fd1f fixes; the shift
-simulation then passes at both levels (record `shift_sim`), and again on
-this final's netlists.
+`signoff run signoff/trc_top.toml -j 8 --record` on that final (flow of
+6db6f20, lane of 04dce42) ends SIGNOFF OPEN and passes 25 checks, among them macros, DRC, LVS,
+equivalence, bench, coverage, mutants, gatesim, crossings, routing, grid,
+power, corners and constraints. Four stay open on pending rows:
+
+- slack: setup -73.4 ps at SS in func and capture, 53 endpoints, worst
+  `cov_tdata[30]` to `u_coverage_split.beat_data[30]_reg`, through hold
+  buffers that the shift pass put on the coverage ports (it times one
+  mode and does not see func setup); shift-mode hold -22.6 ps at FF on
+  108 endpoints (tap FIFO synchronizers). Func and capture hold are met
+  at every corner.
+- electrical: 3 pins over the slew limit at SS (worst 0.345 ns), and 130
+  ports over the lanes with no buffer, which by design take none.
+- clocks: one port register, `g_tap[1].u_tap_fifo.read_pointer[2]_reg`,
+  52.0 ps from the mean arrival at TT and 56.4 ps at FF against 47.15 ps.
+  The clock-pin slew is met now that the ECO's clock balance ran.
+- ir: 2.93% against 2%. The ir check feeds each lane's current in at the
+  middle of each of its pin shapes (`tool:` row; tried again with signoff
+  1.6d, same figure); the project's own IR run stands in.
+
+DRC passes in that run (no judged marker). Flat insertion reads 618.4 ps
+against 595 ps (best of four builds), flat skew 80.3 ps against 100 ps. The
+block is not signed off. The gate-level shift simulation found a design
+fault, review finding N7, which commit 112fd1f fixes; the shift simulation
+then passes at both levels (record `shift_sim`).
 
 **RTL freeze** is declared at commit 112fd1f, with the lane outline of
 166.482 x 105.840 um and the die outline of 725.328 x 223.830 um. A later RTL
@@ -76,8 +74,8 @@ change needs a reason from a report, a review or a failing test. The lane's
 RTL has not changed since its signed-off build.
 
 The figures come from commit 04dce42 for the lane and, for the top, from
-its build with the flow of 589a130 up to the detailed route and its final
-from the routed database (record `top_closure`), unless a row names
+its build with the flow of ef25070 up to the detailed route and of 6db6f20
+for the ECO and the final (record `top_eco_route`), unless a row names
 another. Each names its run: a bench run (`+test=NAME`),
 a `signoff run`, a record in `runs/`, or one of the project's own checks.
 
@@ -93,15 +91,15 @@ a `signoff run`, a record in `runs/`, or one of the project's own checks.
 | lane static IR | 0.4% at the workload's power | 0.239% VDD, 0.272% VSS | `signoff run` on the rebuild of 04dce42 | met |
 | lane insertion and skew shares | 255 ps (268 ps derated), 50 ps | 301.6 ps derated late at SS, skew 34.0 ps (rebuild of 0b7fa23) | `lane_eco` | insertion share missed, skew met |
 | top trunk, placement parasitics | 280 ps (294 ps derated), lanes within 20 ps | 276.2 to 277.8 ps, 1.7 ps apart after the tree (commit 89b1c34) | `top_global_route` | met on placement parasitics only |
-| flat insertion and skew | 595 ps and 100 ps | 640.1 ps and 84.6 ps at SS, flat, on the final database (routed, no ECO); the last build's func ECO reached 625.1 ps and 105.3 ps | `make clock-insertion` (`top_closure`, `top_eco`) | skew met, insertion open |
-| top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | 332.4 ps to a lane pin, pins 20.4 ps apart, flat on the final database | `make clock-insertion` (`top_closure`) | open |
-| top routing | no overflow, no router violation | no overflowing gcell; detailed route with no violation after 14 passes; the ECO's route stopped twice (DRT-1231, DRT-0206) | `top_closure` | met for the route, ECO open |
-| top sign-off, flat timing | SIGNOFF PASS, no negative slack | flat: setup -77.1 ps SS, hold -34.8 ps SS and -30.8 ps FF in func and capture, shift-mode hold -73.6 ps SS and -81.7 ps FF, all between registers; sign-off: SIGNOFF FAIL, setup -77.1 ps SS, hold -41.3 ps FF in func, shift-mode hold -81.7 ps FF; the final has no ECO | `make -k flat-timing`, `signoff run` (`top_closure`) | open |
-| scan chains | at most 300 flops, within 10%, no phase over 30% | 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `make check-chains-top` (both levels) on the final databases (`top_closure`) | met |
-| shift simulation | every chain shifts, capture between loads | PASS at both levels: 164 chains, no unknown on `scan_out` after the first load | `make shift-sim-top` on the final netlists (`top_closure`); the lane in `shift_sim` | met |
+| flat insertion and skew | 595 ps and 100 ps | 618.4 ps and 80.3 ps at SS, flat, on the final of the ECO route; earlier builds 640.1 ps (no ECO) and 625.1 ps | `make clock-insertion` (`top_eco_route`, `top_closure`, `top_eco`) | skew met, insertion open after four builds |
+| top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | 308.1 ps to a lane pin, pins 7.0 ps apart, flat on the final of the ECO route | `make clock-insertion` (`top_eco_route`) | spread met, trunk open |
+| top routing | no overflow, no router violation | no overflowing gcell; detailed route and ECO route with no violation (38 and 56 min); DRC passes in sign-off | `top_eco_route`, `signoff run` | met |
+| top sign-off, flat timing | SIGNOFF PASS, no negative slack | sign-off: SIGNOFF OPEN, 25 passed; setup -73.4 ps SS (coverage and scan ports), func and capture hold met, shift-mode hold -22.6 ps FF; flat: setup -77.8 ps SS (-26.1 ps between registers), hold +22.1 ps SS and -1.4 ps FF in func and capture | `signoff run`, `make -k flat-timing` (`top_eco_route`) | open |
+| scan chains | at most 300 flops, within 10%, no phase over 30% | 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `make check-chains-top` (both levels) on the final databases (`top_eco_route`) | met |
+| shift simulation | every chain shifts, capture between loads | PASS at both levels: 164 chains, no unknown on `scan_out` after the first load | `make shift-sim-top` on the final netlists of the build of `top_closure`; not rerun on the final of the ECO route; the lane in `shift_sim` | met |
 | `scan_en` multicycle of the flow constraints | a proof or a bench assertion | asserted by the shift bench at both levels, and seen failing with `clk_core` running through a shift | `shift_sim` | met |
-| SLVT share | at most 28% | lane 9.29%, top 6.50%, flat 9.02% of cells | `make slvt-share` on the final databases (`top_closure`) | met |
-| static IR per rail, both workloads | lane 0.5%, top 2.5%, flat 3% at 1.25 times power | top 1.720% VDD and 1.856% VSS dense, 0.627% and 0.621% shift; flat 1.629% and 1.813% dense, 0.613% and 0.611% shift, on this final; lane 0.403% dense, 0.100% shift (lane build of fef7a99) | `make ir-top ir-flat` (`top_closure`), `ir_workloads` for the lane | met by the own runs; `signoff run` reads 2.93% at the top against its 2% (`tool:` row) |
+| SLVT share | at most 28% | lane 9.29%, top 5.67%, flat 8.89% of cells | `make slvt-share` on the final databases (`top_eco_route`) | met |
+| static IR per rail, both workloads | lane 0.5%, top 2.5%, flat 3% at 1.25 times power | top 1.720% VDD and 1.856% VSS dense, 0.627% and 0.621% shift; flat 1.629% and 1.813% dense, 0.613% and 0.611% shift, on the final of the build of `top_closure` (not rerun on the final of the ECO route); lane 0.403% dense, 0.100% shift (lane build of fef7a99) | `make ir-top ir-flat` (`top_closure`), `ir_workloads` for the lane | met by the own runs; `signoff run` reads 2.93% at the top against its 2% (`tool:` row) |
 | lane starting utilization | 53% | 52.9% | floorplan check (CI) | met |
 | top channels | at most 12 um | 11.84 to 11.91 um, spine 11.88 um | floorplan check (CI) | met |
 
@@ -135,7 +133,7 @@ database and reruns only when the content of its inputs changes.
 | `make lane-final lane-abstract` | lane synthesis through placement, scan, clock tree, global and detailed routing, the ECO stage, fill and GDS, then its abstract and SS, TT and FF timing views |
 | `make lane-handoff` | the lane's GDS, LEF, Liberty, netlist, SPEF and resolved SDC of each mode in `build/handoff/trc_lane` |
 | `make top-cts` | top synthesis, floorplan, power grid, placement, scan and clock trees |
-| `make top-final top-handoff` | the top's global and detailed routing, ECO, fill, merged GDS and hand-off views; the ECO's detailed route stops today (record `top_closure`), and `TOP_FINAL_SOURCE=6_2_route` builds the final from the routed database instead |
+| `make top-final top-handoff` | the top's global and detailed routing, the ECO's func and shift passes and its whole route, fill, merged GDS and hand-off views; `TOP_FINAL_SOURCE=6_2_route` builds the final from the routed database without ECO |
 | `make ir-lane ir-top ir-flat` | static IR of both workloads at each level, with maps |
 | `make flat-timing clock-insertion slvt-share` | the project's own flat timing, flat insertion and skew, and SLVT share checks |
 | `make check-chains-lane check-chains-top shift-sim-lane shift-sim-top` | the chain map check and the gate-level shift simulation |
@@ -157,30 +155,27 @@ neither wrapped nor repeated by these checks.
 Every miss of a check that runs stands in `signoff/pending` with its figure.
 Beyond those, the following are open:
 
-- the top's ECO: its func pass repairs setup and hold on the estimate
-  (1,380 hold buffers, moved up to 95.1 um by legalization), but its
-  detailed route stopped twice, on DRT-1231 (a register pin without an
-  access point, on a net the ECO had not changed) and, after the wider
-  clearing and second route now in `flow/trc_top/eco.tcl`, on DRT-0206
-  (port net `tap1_tdata[18]` left unconnected). Until it routes, the
-  final is the routed database without repair, the shift pass has not
-  run, and the clock balance's leaf copies are missing (record
-  `top_closure`);
-- the top was routed on the lane abstract before the lane's last ECO
-  change, so `make` rebuilds the top from its floorplan on the current
-  lane;
+- the top's ECO: its shift pass repairs hold in the shift mode alone and
+  does not see func setup, so its buffers on the coverage and scan ports
+  leave func setup at -73.4 ps; a func setup pass after the shift pass, or
+  those ports' nets held in the shift pass, is the next step. Its hold
+  repair left -18.4 ps at FF in shift on the estimate (RSZ-0064) and took
+  45 minutes with the clock gates timed; one port register is 56.4 ps off
+  the mean arrival at FF, which the clock balance does not yet look at
+  (record `top_eco_route`);
 - the static IR that `signoff run` reads at the top follows where the M7
   straps cross the lanes' centres (a `tool:` row); placing the straps to
   suit that model is not done, since the lane draws its current along all
   of its straps;
-- flat insertion: 640.1 ps on this final, against 595 ps (625.1 ps on the
-  last build's ECO'd final); flat skew is met at 84.6 ps. Attempts so far:
+- flat insertion: 618.4 ps on the final of the ECO route, against 595 ps
+  (640.1 ps without ECO, 625.1 ps on an earlier build's ECO'd final); flat
+  skew is met at 80.3 ps. Attempts so far:
   regional copies of the stagger muxes (met on placement parasitics
   only), the clock layer range with the M6 estimate, and the ECO's clock
   balance on the routed arrivals, whose lane delay now copies the
-  column's end buffer; the trunk still reaches the lane pins at 332.4 ps
-  against its 294 ps share, which leaves the lane 262.6 ps where its own
-  tree takes 288.0 ps;
+  column's end buffer; the trunk still reaches the lane pins at 308.1 ps
+  against its 294 ps share, and the lane's own tree takes 288.1 ps
+  against 268 ps (record `top_eco_route`);
 - the top's placement is not fenced, so the tap FIFOs and the coverage
   FIFOs stand where their connections pull them, not in the order along
   the spine that the specification plans;
@@ -191,6 +186,9 @@ Beyond those, the following are open:
   about 20 core edges, so `window_valid`'s clear condition stuck at 0 is
   masked; the bench's ten runs took 42 s on the loaded machine, over the
   40 s that sign-off suggests, and are to be timed on a quiet one;
+- on the final of the ECO route, `make ir-top ir-flat` and `make
+  shift-sim-top` have not run yet (their last figures are on the build of
+  record `top_closure`);
 - the lane IR run on this build (the last one is on the build of
   fef7a99), and IR from windowed activity at full pixel rate;
 - the lane's scan stage keeps its own copies of the procedures that
