@@ -198,7 +198,10 @@ Beyond those, the following are open:
   arrival loop of `flow/trc_top/top.tcl` and the dont_touch pin move of
   `flow/scan_common.tcl`; merging the lane's copies reruns the signed-off
   lane from its scan stage and merging the top's reruns its ECO, so both
-  wait for the next build of each;
+  wait for the next build of each. The `duplicates` tool also pairs the
+  top's new `eco_route.tcl` (wire clearing, violation count) with
+  `eco.tcl` and the lane's route and ECO scripts, and the ECO's
+  `hold_open_clock_gates` with the same loop in `scripts/flat_timing.tcl`;
 - SOLVER_MACS = 8 is not built; the lane is sized at 12.
 
 The fakeram models are abstract and characterized only at a typical corner,
