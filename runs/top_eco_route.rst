@@ -178,9 +178,9 @@ The project's own checks on the same final:
 ``make -k flat-timing``
     func and capture alike: SS setup -77.8 ps (101 endpoints, -26.1 ps
     between registers), SS hold +22.1 ps, FF setup +111.9 ps, FF hold
-    -1.4 ps (11 endpoints). The shift mode's figures are in
-    ``build/checks/flat_timing``; they had not finished when this record
-    was written.
+    -1.4 ps (11 endpoints). shift: SS setup +496.6 ps, SS hold +12.7 ps
+    (PASS). The shift mode at FF had not finished when this record was
+    written (sign-off reads -22.6 ps there).
 
 ``make slvt-share check-chains-top``
     PASS: lane 9.29%, top 5.67%, flat 8.89% of cells in SLVT; 164 chains

@@ -94,7 +94,7 @@ a `signoff run`, a record in `runs/`, or one of the project's own checks.
 | flat insertion and skew | 595 ps and 100 ps | 618.4 ps and 80.3 ps at SS, flat, on the final of the ECO route; earlier builds 640.1 ps (no ECO) and 625.1 ps | `make clock-insertion` (`top_eco_route`, `top_closure`, `top_eco`) | skew met, insertion open after four builds |
 | top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | 308.1 ps to a lane pin, pins 7.0 ps apart, flat on the final of the ECO route | `make clock-insertion` (`top_eco_route`) | spread met, trunk open |
 | top routing | no overflow, no router violation | no overflowing gcell; detailed route and ECO route with no violation (38 and 56 min); DRC passes in sign-off | `top_eco_route`, `signoff run` | met |
-| top sign-off, flat timing | SIGNOFF PASS, no negative slack | sign-off: SIGNOFF OPEN, 25 passed; setup -73.4 ps SS (coverage and scan ports), func and capture hold met, shift-mode hold -22.6 ps FF; flat: setup -77.8 ps SS (-26.1 ps between registers), hold +22.1 ps SS and -1.4 ps FF in func and capture | `signoff run`, `make -k flat-timing` (`top_eco_route`) | open |
+| top sign-off, flat timing | SIGNOFF PASS, no negative slack | sign-off: SIGNOFF OPEN, 25 passed; setup -73.4 ps SS (coverage and scan ports), func and capture hold met, shift-mode hold -22.6 ps FF; flat: setup -77.8 ps SS (-26.1 ps between registers), hold +22.1 ps SS and -1.4 ps FF in func and capture, shift-mode hold +12.7 ps SS (FF not finished) | `signoff run`, `make -k flat-timing` (`top_eco_route`) | open |
 | scan chains | at most 300 flops, within 10%, no phase over 30% | 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `make check-chains-top` (both levels) on the final databases (`top_eco_route`) | met |
 | shift simulation | every chain shifts, capture between loads | PASS at both levels: 164 chains, no unknown on `scan_out` after the first load | `make shift-sim-top` on the final netlists of the build of `top_closure`; not rerun on the final of the ECO route; the lane in `shift_sim` | met |
 | `scan_en` multicycle of the flow constraints | a proof or a bench assertion | asserted by the shift bench at both levels, and seen failing with `clk_core` running through a shift | `shift_sim` | met |
