@@ -129,9 +129,9 @@ $(TOP_DIR)/6_2_route.odb: $(TOP_DIR)/6_2_route.stamp $(TOP_DIR)/6_1_global_route
 
 top-route: $(TOP_DIR)/6_2_route.odb
 
-# Repair on the routed database with extracted parasitics; the func pass
-# and the shift pass place their changes, and one route builds every
-# signal wire again from the shift pass's global route
+# Repair on the routed database with extracted parasitics; the func, shift
+# and recover passes place their changes, and one route builds every
+# signal wire again from the recover pass's global route
 $(TOP_DIR)/6_3_eco.stamp: $(TOP_DIR)/6_2_route.stamp FORCE
 	$(call content_stamp,$@,$(TOP_DIR)/6_2_route.stamp $(TOP_SCRIPTS)/eco_extract.tcl $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/clock_balance.tcl $(TOP_SCRIPTS)/routing.tcl $(TOP_COMMON) $(TOP_SDC))
 
@@ -146,11 +146,18 @@ $(TOP_DIR)/6_4_eco_shift.stamp: $(TOP_DIR)/6_3_eco.stamp FORCE
 $(TOP_DIR)/6_4_eco_shift.odb: $(TOP_DIR)/6_4_eco_shift.stamp $(TOP_DIR)/6_3_eco.odb
 	$(call top_openroad,eco,ECO_MODE=shift,_shift)
 
-# Detailed route of both passes' changes
-$(TOP_DIR)/6_5_eco_route.stamp: $(TOP_DIR)/6_4_eco_shift.stamp FORCE
-	$(call content_stamp,$@,$(TOP_DIR)/6_4_eco_shift.stamp $(TOP_SCRIPTS)/eco_route.tcl)
+# Func setup and hold again, on a global route of the shift pass's result
+$(TOP_DIR)/6_4_eco_recover.stamp: $(TOP_DIR)/6_4_eco_shift.stamp FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/6_4_eco_shift.stamp)
 
-$(TOP_DIR)/6_5_eco_route.odb: $(TOP_DIR)/6_5_eco_route.stamp $(TOP_DIR)/6_4_eco_shift.odb
+$(TOP_DIR)/6_4_eco_recover.odb: $(TOP_DIR)/6_4_eco_recover.stamp $(TOP_DIR)/6_4_eco_shift.odb
+	$(call top_openroad,eco,ECO_MODE=recover,_recover)
+
+# Detailed route of every pass's changes
+$(TOP_DIR)/6_5_eco_route.stamp: $(TOP_DIR)/6_4_eco_recover.stamp FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/6_4_eco_recover.stamp $(TOP_SCRIPTS)/eco_route.tcl)
+
+$(TOP_DIR)/6_5_eco_route.odb: $(TOP_DIR)/6_5_eco_route.stamp $(TOP_DIR)/6_4_eco_recover.odb
 	$(call top_openroad,eco_route)
 
 top-eco: $(TOP_DIR)/6_5_eco_route.odb

@@ -1,13 +1,21 @@
 # ============================================================================
-# eco.tcl  Repair on the routed top, func then shift
+# eco.tcl  Repair on the routed top: func, shift, then func again
 # ============================================================================
-# Two passes, each in a session of its own, since a session holds the
-# constraints of one mode: func balances clk_core on the routed arrivals
-# (clock_balance.tcl), then repairs design rules, setup and hold on the
-# extracted parasitics of the routed database; shift then repairs hold
-# alone on the result, between registers of one phase, which func does not
-# time (ECO_MODE). Neither pass routes: eco_route.tcl routes both passes'
-# changes at once, from the shift pass's global route.
+# Three passes, each in a session of its own, since a session holds the
+# constraints of one mode (ECO_MODE):
+#
+#   - func balances clk_core on the routed arrivals (clock_balance.tcl),
+#     then repairs design rules, setup and hold on the extracted parasitics
+#     of the routed database;
+#   - shift repairs hold alone, between registers of one phase, which func
+#     does not time;
+#   - recover times func again on a global route of the whole result and
+#     mends the setup that the shift pass's hold buffers cost, since the
+#     shift pass cannot see func setup: on the first whole ECO route of
+#     this build three of them on cov_tdata[30] left setup at -73.4 ps.
+#
+# No pass routes: eco_route.tcl routes every change at once, from the
+# recover pass's global route.
 
 source $::env(FLOW_DIR)/trc_top/top.tcl
 source $::env(FLOW_DIR)/trc_top/routing.tcl
@@ -18,14 +26,15 @@ set mode $::env(ECO_MODE)
 # latency mixes them, so that hold repair would mend misses that no single
 # corner has.
 switch $mode {
-    func    { set source 6_2_route; set result 6_3_eco;       set prefix eco;       set corners {SS FF} }
-    shift   { set source 6_3_eco;   set result 6_4_eco_shift; set prefix eco_shift; set corners {FF} }
-    default { error "ECO_MODE is func or shift, not $mode" }
+    func    { set source 6_2_route;     set result 6_3_eco;         set prefix eco;         set corners {SS FF}; set sdc func }
+    shift   { set source 6_3_eco;       set result 6_4_eco_shift;   set prefix eco_shift;   set corners {FF};    set sdc shift }
+    recover { set source 6_4_eco_shift; set result 6_4_eco_recover; set prefix eco_recover; set corners {SS FF}; set sdc func }
+    default { error "ECO_MODE is func, shift or recover, not $mode" }
 }
 
 load_stage_corners $stage_dir/$source.odb $corners
 set clock_tree_built 1
-read_top_sdc constraints/trc_top_$mode.sdc
+read_top_sdc constraints/trc_top_$sdc.sdc
 set_flow_rc
 
 set block [ord::get_db_block]
@@ -75,10 +84,11 @@ if {$mode eq "func"} {
     }
 } else {
     # The func pass leaves its changed nets with their old wires and its new
-    # nets unrouted, so the shift pass times on a global route of the whole
-    # design, with the global route stage's settings, and eco_route.tcl
-    # routes from its guides. The global router passes over a net that has
-    # wires: they go first.
+    # nets unrouted, so the shift and recover passes time on a global route
+    # of the whole design, with the global route stage's settings, and
+    # eco_route.tcl routes from the last one's guides. The global router
+    # passes over a net that has wires: they go first (the shift pass's
+    # result has none).
     set cleared 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
@@ -95,75 +105,18 @@ if {$mode eq "func"} {
 }
 
 # ----------------------------------------------------------------------------
-# Snapshot of every cell's master
+# Placement of the changes
 # ----------------------------------------------------------------------------
-# Only new and resized cells move in legalization.
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-global_route -start_incremental {*}$incremental_bounds
-if {$mode eq "func"} {
-    # The clock first, on the routed arrivals (clock_balance.tcl), so that
-    # the repair sees the balanced tree
-    source $::env(FLOW_DIR)/trc_top/clock_balance.tcl
-    clock_balance::run $report_dir/${prefix}_clock_balance.txt
-
-    # The port budgets follow the balanced tree, so the SDC is read again.
-    # Its port loads and drives stand from the first read and are skipped,
-    # since a load set after the SPEF is timed wrongly until the SPEF is
-    # read again. On budgets from before the balance, hold repair once put
-    # six buffers (370 ps) on cov_tuser, whose setup then ended at -207 ps.
-    rename ::set_load ::set_load_plain
-    rename ::set_driving_cell ::set_driving_cell_plain
-    proc ::set_load {args} {}
-    proc ::set_driving_cell {args} {}
-    read_top_sdc constraints/trc_top_$mode.sdc
-    hold_open_clock_gates
-    rename ::set_load {}
-    rename ::set_driving_cell {}
-    rename ::set_load_plain ::set_load
-    rename ::set_driving_cell_plain ::set_driving_cell
-    # On the extracted parasitics repair_design left 16 drivers of the
-    # lane configuration nets between 330 and 357 ps against 320 ps (its
-    # own report after the pass); with 20% of slew margin its probe on the
-    # routed database of this build left none.
-    repair_design -slew_margin 20 -cap_margin 10
-    repair_timing -setup -repair_tns 100 -skip_buffer_removal
-}
-# The nets into the wrappers' clock gates stay as they are in the shift
-# pass: hold repair there stopped on such a net (RSZ-3009, no load to
-# buffer), since its only load, the gate, is dont_touch.
-set gate_nets {}
-if {$mode eq "shift"} {
-    foreach inst [get_cells -hierarchical *u_gate] {
-        foreach port {ENA SE} {
-            set net [get_nets -quiet -of_objects [get_pins [get_full_name $inst]/$port]]
-            if {$net ne ""} {
-                lappend gate_nets $net
-            }
-        }
+# Only new and resized cells move in legalization: the snapshot holds every
+# cell's master before a round of repair.
+proc master_snapshot {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    puts "ECO ($mode) nets into clock gates held: [llength $gate_nets]"
-    if {[llength $gate_nets] > 0} {
-        set_dont_touch $gate_nets
-    }
-}
-# 15 ps of margin: the route that follows builds every wire again, and
-# after the first whole ECO route of this build the fast corner's hold,
-# repaired with 8 ps, read -8.2 ps (tap ports to FIFO entries).
-repair_timing -hold -hold_margin 15 -skip_buffer_removal
-if {[llength $gate_nets] > 0} {
-    unset_dont_touch $gate_nets
+    return $masters
 }
 
-# ----------------------------------------------------------------------------
-# New cells over a lane
-# ----------------------------------------------------------------------------
 # A port over a lane reaches its loads across the lane on M7, and the
 # lane's pins face the spine. Repair puts a new cell on such a net at its
 # driver, the port, where no row is, and legalization then took it to the
@@ -196,24 +149,130 @@ proc move_off_lanes {masters} {
     }
     return $moved
 }
-puts "ECO ($mode) new cells moved off the lanes: [move_off_lanes $masters]"
 
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# The round's new cells off the lanes, legalization of new and resized
+# cells with the others locked, and the incremental global route of the
+# changed nets
+proc place_changes {masters round} {
+    global mode report_dir prefix incremental_bounds
+    set block [ord::get_db_block]
+    puts "ECO ($mode) round $round new cells moved off the lanes: [move_off_lanes $masters]"
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_route -end_incremental {*}$incremental_bounds -verbose \
+        -congestion_report_file $report_dir/${prefix}_congestion_$round.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The nets into the wrappers' clock gates stay as they are in the shift
+# pass: hold repair there stopped on such a net (RSZ-3009, no load to
+# buffer), since its only load, the gate, is dont_touch.
+set gate_nets {}
+if {$mode eq "shift"} {
+    foreach inst [get_cells -hierarchical *u_gate] {
+        foreach port {ENA SE} {
+            set net [get_nets -quiet -of_objects [get_pins [get_full_name $inst]/$port]]
+            if {$net ne ""} {
+                lappend gate_nets $net
+            }
+        }
+    }
+    puts "ECO ($mode) nets into clock gates held: [llength $gate_nets]"
+}
+
+# 15 ps of margin: the route that follows builds every wire again, and
+# after the first whole ECO route of this build the fast corner's hold,
+# repaired with 8 ps, read -8.2 ps (tap ports to FIFO entries).
+proc repair_hold {} {
+    global gate_nets
+    if {[llength $gate_nets] > 0} {
+        set_dont_touch $gate_nets
+    }
+    repair_timing -hold -hold_margin 15 -skip_buffer_removal
+    if {[llength $gate_nets] > 0} {
+        unset_dont_touch $gate_nets
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+
+# Setup margin: on the first whole ECO route of this build, paths that the
+# func pass had left at +2.2 ps on its parasitics read -26 ps once every
+# wire was routed again (defect merge columns).
+set setup_margin 25
+
+set masters [master_snapshot]
+global_route -start_incremental {*}$incremental_bounds
+if {$mode eq "func"} {
+    # The clock first, on the routed arrivals (clock_balance.tcl), so that
+    # the repair sees the balanced tree
+    source $::env(FLOW_DIR)/trc_top/clock_balance.tcl
+    clock_balance::run $report_dir/${prefix}_clock_balance.txt
+
+    # The port budgets follow the balanced tree, so the SDC is read again.
+    # Its port loads and drives stand from the first read and are skipped,
+    # since a load set after the SPEF is timed wrongly until the SPEF is
+    # read again. On budgets from before the balance, hold repair once put
+    # six buffers (370 ps) on cov_tuser, whose setup then ended at -207 ps.
+    rename ::set_load ::set_load_plain
+    rename ::set_driving_cell ::set_driving_cell_plain
+    proc ::set_load {args} {}
+    proc ::set_driving_cell {args} {}
+    read_top_sdc constraints/trc_top_$sdc.sdc
+    hold_open_clock_gates
+    rename ::set_load {}
+    rename ::set_driving_cell {}
+    rename ::set_load_plain ::set_load
+    rename ::set_driving_cell_plain ::set_driving_cell
+    # On the extracted parasitics repair_design left 16 drivers of the
+    # lane configuration nets between 330 and 357 ps against 320 ps (its
+    # own report after the pass); with 20% of slew margin its probe on the
+    # routed database of this build left none.
+    repair_design -slew_margin 20 -cap_margin 10
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+} elseif {$mode eq "recover"} {
+    # Buffer removal is allowed here, so that a hold buffer of the shift
+    # pass on a path that func setup fails can go again; the hold repair
+    # below keeps func hold. No setup margin: on the global route's
+    # parasitics a probe of this pass on the shift pass's result of the
+    # first whole ECO route read 287 endpoints under 25 ps, and repairing
+    # them all (630 cells resized, 343 of them to a faster threshold)
+    # left 609 shift-mode hold misses at FF, worst -34.5 ps.
+    set setup_margin 0
+    repair_design -slew_margin 20 -cap_margin 10
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
-check_placement -verbose
-global_route -end_incremental {*}$incremental_bounds -verbose \
-    -congestion_report_file $report_dir/${prefix}_congestion.rpt
+repair_hold
+place_changes $masters 1
+
+# A second round in the passes that time on a global route of the whole
+# design: the first round's cells were timed where repair put them, before
+# they moved off the lanes and were legalized. After the first whole ECO
+# route of this build, three buffers of about 15 ps each where they were
+# inserted added 296 ps on cov_tdata[30] once moved, and the shift pass
+# had left 18.4 ps of hold unrepaired.
+if {$mode in {shift recover}} {
+    estimate_parasitics -global_routing
+    set round_masters [master_snapshot]
+    global_route -start_incremental {*}$incremental_bounds
+    if {$mode eq "recover"} {
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+    }
+    repair_hold
+    place_changes $round_masters 2
+}
 
 set added 0
 set resized 0

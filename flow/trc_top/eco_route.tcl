@@ -1,7 +1,7 @@
 # ============================================================================
-# eco_route.tcl  Detailed route of both ECO passes on the top
+# eco_route.tcl  Detailed route of every ECO pass on the top
 # ============================================================================
-# The router builds every signal wire again from the shift pass's global
+# The router builds every signal wire again from the recover pass's global
 # route. Routing only the changed nets and their row neighbours stopped
 # twice, once on a register pin with no access point (DRT-1231) on a net
 # that the ECO had not changed, and once in the retry of the same session
@@ -10,7 +10,7 @@
 
 source $::env(FLOW_DIR)/trc_top/top.tcl
 
-set source 6_4_eco_shift
+set source 6_4_eco_recover
 set result 6_5_eco_route
 set corners {SS FF}
 
