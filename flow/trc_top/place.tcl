@@ -16,37 +16,65 @@ foreach inst [get_cells -hierarchical {*u_gate *u_select *u_select_invert}] {
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
-# Every switching port gets a buffer beside its pin, but for those over a
-# lane. The test controls are held by case analysis in this mode, which
-# buffer_ports skips, so they get theirs by insert_buffer.
+# Every switching port gets a buffer. The test controls are held by case
+# analysis in this mode, which buffer_ports skips, so they get theirs by
+# insert_buffer.
 #
 # Ports on the north and south edges stand over lanes, where no cell can be
-# placed. A port buffer ends up at the mouth of the nearest gap, and its
-# net runs along the die edge in the strip above the lanes' obstructions,
-# which overflowed for the coverage ports (run record top_global_route).
-# These ports get no buffer: each net drops straight across its lane on M7
-# to its loads in the spine, and the lanes' scan ports, which stand right
-# over their lane pins, reach them directly.
-set over_lane_nets {}
-set lane_spans [lmap lane [lane_instances] {list [[$lane getBBox] xMin] [[$lane getBBox] xMax]}]
-foreach bterm [[ord::get_db_block] getBTerms] {
+# placed. Left to the placer, such a port's buffer ended up at the mouth of
+# the nearest gap, and its net ran along the die edge in the strip above
+# the lanes' obstructions, which overflowed for the coverage ports (run
+# record top_global_route); without a buffer, sign-off counted 130 ports
+# that meet logic directly (record top_eco_route). Each such buffer now
+# stands at its lane's spine edge, at the port's x, where the net's loads
+# are, and stays there through global placement: the port's net drops
+# straight across the lane on M7 to it.
+set block [ord::get_db_block]
+set die_box [$block getDieArea]
+set middle [expr {([$die_box yMin] + [$die_box yMax]) / 2}]
+set over_lane {}
+foreach bterm [$block getBTerms] {
     set box [$bterm getBBox]
-    if {[$box yMin] > 0 && [$box yMax] < [[[ord::get_db_block] getDieArea] yMax]} continue
-    foreach span $lane_spans {
-        if {[$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1]} {
-            lappend over_lane_nets [get_nets [[$bterm getNet] getName]]
+    if {[$box yMin] > [$die_box yMin] && [$box yMax] < [$die_box yMax]} continue
+    foreach lane [lane_instances] {
+        set span [$lane getBBox]
+        if {[$box xMin] >= [$span xMin] && [$box xMax] <= [$span xMax]} {
+            lappend over_lane [list $bterm $span]
             break
         }
     }
 }
-puts "ports over lanes, left without a port buffer: [llength $over_lane_nets]"
-set_dont_touch $over_lane_nets
 buffer_ports -inputs -outputs
-unset_dont_touch $over_lane_nets
 foreach port {test_mode scan_en} {
     insert_buffer -net $port -buffer_cell BUFx2[vt_suffix $vt_logic] \
         -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
+# A port that buffer_ports passes over (a clock, or one with no load) keeps
+# its net as it is, and is named.
+set held {}
+set passed {}
+foreach entry $over_lane {
+    lassign $entry bterm span
+    set net [$bterm getNet]
+    set terms [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+    if {[llength $terms] != 1 || ![string match BUF* [[[[lindex $terms 0] getInst] getMaster] getName]]} {
+        lappend passed [$bterm getName]
+        continue
+    }
+    set buffer [[lindex $terms 0] getInst]
+    set box [$bterm getBBox]
+    set width [[$buffer getMaster] getWidth]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - $width / 2}]
+    if {[$span yMax] < $middle} {
+        set y [$span yMax]
+    } else {
+        set y [expr {[$span yMin] - [[$buffer getMaster] getHeight]}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    lappend held $buffer
+}
+puts "ports over lanes: [llength $over_lane]; buffers held at the lanes' spine edges: [llength $held]; passed over: [llength $passed] $passed"
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -59,6 +87,9 @@ foreach port {test_mode scan_en} {
 # spine still overflowed after 20 congestion iterations (run record
 # top_global_route).
 global_placement -density 0.45 -timing_driven -routability_driven
+foreach buffer $held {
+    $buffer setPlacementStatus PLACED
+}
 write_db $stage_dir/4_1_global_place.odb
 
 # ----------------------------------------------------------------------------
