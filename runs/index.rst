@@ -55,4 +55,8 @@ top detailed route      ef25070 route             \        \          \      0  
 top ECO, whole route    ef25070 ECO route         -204.0   -3,955.5   -8.2   0        0     \             top_eco_route
 top ECO, whole route    6db6f20 ECO route         -118.6   -1,314.0   -4.5   0        0     \             top_eco_route
 top sign-off, ECO route 6db6f20 SIGNOFF OPEN      -73.4    \          -22.6  0        0     5,875         top_eco_route
+top recover ECO (A)     65c915a ECO route         -53.2    \          +2.1   0        0     \             top_eco_recover
+top sign-off (A)        65c915a SIGNOFF OPEN      -19.5    \          -17.4  0        0     \             top_eco_recover
+top port buffers (B)    1502a0f GRT               -82.9    -965.8     -62.1  0        \     \             top_eco_recover
+top port buffers (B)    1502a0f ECO route         -53.5    \          -6.4   0        0     \             top_eco_recover
 ======================= ======= ================= ======== ========== ====== ======== ===== ============= ====================

@@ -31,39 +31,40 @@ applicable; setup +3.3 ps, hold +8.0 ps, 32.839 mW; record `lane_eco`). On
 this third machine the lane's ECO had to keep 12 ps of setup margin in
 hold repair as well as in setup repair.
 
-The top was built a fourth time, from its power grid on, with the lane of
-04dce42 (record `top_eco_route`). Its ECO now repairs and legalizes in two
-passes, func and shift, and a stage of its own routes every signal wire
-again from the shift pass's global route: the incremental route of the
-changed nets had stopped twice (DRT-1231, DRT-0206). The route stage and
-the ECO route both end with no violation (38 min and 56 min). The ECO
-that the final comes from is that of commit 6db6f20: new cells over a
-lane go to its spine edge before legalization, hold is repaired with
-15 ps of margin, the clock gates that the scan enable holds open are timed
-as gates, and design rules are repaired with slew and capacitance margin.
+The top's ECO now runs three passes before its whole route (record
+`top_eco_recover`, flow of 65c915a): func repairs setup with 25 ps of
+margin on the extracted parasitics; shift repairs hold in the shift mode
+in two rounds, the second after its cells are legalized; a new recover
+pass times func again on a global route of the whole result and mends
+the setup that the shift pass's hold buffers cost. That ECO ran on the
+routed database of record `top_eco_route` (route stage of flow ef25070,
+lane of 04dce42); its whole route ended with no violation.
 
-`signoff run signoff/trc_top.toml -j 8 --record` on that final (flow of
-6db6f20, lane of 04dce42) ends SIGNOFF OPEN and passes 25 checks, among them macros, DRC, LVS,
-equivalence, bench, coverage, mutants, gatesim, crossings, routing, grid,
-power, corners and constraints. Four stay open on pending rows:
+`signoff run signoff/trc_top.toml -j 8 --record` on that final ends
+SIGNOFF OPEN with 25 passed, among them macros, DRC, LVS, equivalence,
+bench, coverage, mutants, gatesim, crossings, routing, grid, power,
+corners and constraints (278.6 mW, 476,730 um of wire). Four stay open on pending rows:
 
-- slack: setup -73.4 ps at SS in func and capture, 53 endpoints, worst
-  `cov_tdata[30]` to `u_coverage_split.beat_data[30]_reg`, through hold
-  buffers that the shift pass put on the coverage ports (it times one
-  mode and does not see func setup); shift-mode hold -22.6 ps at FF on
-  108 endpoints (tap FIFO synchronizers). Func and capture hold are met
-  at every corner.
-- electrical: 3 pins over the slew limit at SS (worst 0.345 ns), and 130
-  ports over the lanes with no buffer, which by design take none.
+- slack: setup -19.5 ps at SS in func and capture on 4 endpoints (it was
+  -73.4 ps on 53), func and capture hold -8.7 ps at FF on 2 scan input
+  paths, shift-mode hold -17.4 ps at FF on 62 endpoints and -6.0 ps at
+  TT on 7 (tap FIFO pointer synchronizers).
+- electrical: 24 pins over the slew limit at SS (worst 0.364 ns) and 7 at
+  TT and FF; 130 ports over the lanes with no buffer in this placement.
+  A second build beside this one, placed with a buffer for each such port
+  at its lane's spine edge (flow of 1502a0f), passes the port buffer item
+  (`signoff run --only slack,electrical,clocks`), with 3 slew pins, setup
+  -53.5 ps and shift hold -22.6 ps.
 - clocks: one port register, `g_tap[1].u_tap_fifo.read_pointer[2]_reg`,
-  52.0 ps from the mean arrival at TT and 56.4 ps at FF against 47.15 ps.
-  The clock-pin slew is met now that the ECO's clock balance ran.
+  47.3 ps from the mean arrival at SS, 54.1 ps at TT and 58.6 ps at FF
+  against 47.15 ps; its leaf copy hangs 130 um from a parent buffer with
+  12 loads.
 - ir: 2.93% against 2%. The ir check feeds each lane's current in at the
   middle of each of its pin shapes (`tool:` row; tried again with signoff
   1.6d, same figure); the project's own IR run stands in.
 
-DRC passes in that run (no judged marker). Flat insertion reads 618.4 ps
-against 595 ps (best of four builds), flat skew 80.3 ps against 100 ps. The
+Flat insertion reads 620.9 ps on that final against 595 ps (618.4 ps was
+the best of four builds), flat skew 87.0 ps against 100 ps. The
 block is not signed off. The gate-level shift simulation found a design
 fault, review finding N7, which commit 112fd1f fixes; the shift simulation
 then passes at both levels (record `shift_sim`).
@@ -74,8 +75,8 @@ change needs a reason from a report, a review or a failing test. The lane's
 RTL has not changed since its signed-off build.
 
 The figures come from commit 04dce42 for the lane and, for the top, from
-its build with the flow of ef25070 up to the detailed route and of 6db6f20
-for the ECO and the final (record `top_eco_route`), unless a row names
+its build with the flow of ef25070 up to the detailed route and of 65c915a
+for the ECO and the final (record `top_eco_recover`), unless a row names
 another. Each names its run: a bench run (`+test=NAME`),
 a `signoff run`, a record in `runs/`, or one of the project's own checks.
 
@@ -91,14 +92,14 @@ a `signoff run`, a record in `runs/`, or one of the project's own checks.
 | lane static IR | 0.4% at the workload's power | 0.239% VDD, 0.272% VSS | `signoff run` on the rebuild of 04dce42 | met |
 | lane insertion and skew shares | 255 ps (268 ps derated), 50 ps | 301.6 ps derated late at SS, skew 34.0 ps (rebuild of 0b7fa23) | `lane_eco` | insertion share missed, skew met |
 | top trunk, placement parasitics | 280 ps (294 ps derated), lanes within 20 ps | 276.2 to 277.8 ps, 1.7 ps apart after the tree (commit 89b1c34) | `top_global_route` | met on placement parasitics only |
-| flat insertion and skew | 595 ps and 100 ps | 618.4 ps and 80.3 ps at SS, flat, on the final of the ECO route; earlier builds 640.1 ps (no ECO) and 625.1 ps | `make clock-insertion` (`top_eco_route`, `top_closure`, `top_eco`) | skew met, insertion open after four builds |
-| top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | 308.1 ps to a lane pin, pins 7.0 ps apart, flat on the final of the ECO route | `make clock-insertion` (`top_eco_route`) | spread met, trunk open |
-| top routing | no overflow, no router violation | no overflowing gcell; detailed route and ECO route with no violation (38 and 56 min); DRC passes in sign-off | `top_eco_route`, `signoff run` | met |
-| top sign-off, flat timing | SIGNOFF PASS, no negative slack | sign-off: SIGNOFF OPEN, 25 passed; setup -73.4 ps SS (coverage and scan ports), func and capture hold met, shift-mode hold -22.6 ps FF; flat: setup -77.8 ps SS (-26.1 ps between registers), hold +22.1 ps SS and -1.4 ps FF in func and capture, shift-mode hold +12.7 ps SS (FF not finished) | `signoff run`, `make -k flat-timing` (`top_eco_route`) | open |
-| scan chains | at most 300 flops, within 10%, no phase over 30% | 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `make check-chains-top` (both levels) on the final databases (`top_eco_route`) | met |
+| flat insertion and skew | 595 ps and 100 ps | 620.9 ps and 87.0 ps at SS, flat, on the final of the recover ECO; earlier finals 618.4 ps, 625.1 ps, 640.1 ps (no ECO) | `make clock-insertion` (`top_eco_recover`, `top_eco_route`, `top_eco`, `top_closure`) | skew met, insertion open after four builds |
+| top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | 314.7 ps to a lane pin, pins 17.3 ps apart, flat on the final of the recover ECO | `make clock-insertion` (`top_eco_recover`) | spread met, trunk open |
+| top routing | no overflow, no router violation | no overflowing gcell; detailed route and ECO route with no violation (38 min and 121 min beside another route); DRC passes in sign-off | `top_eco_route`, `top_eco_recover`, `signoff run` | met |
+| top sign-off, flat timing | SIGNOFF PASS, no negative slack | sign-off: SIGNOFF OPEN, 25 passed; setup -19.5 ps SS (4 endpoints), func and capture hold -8.7 ps FF (2 endpoints), shift-mode hold -17.4 ps FF (62) and -6.0 ps TT (7); flat: func setup -36.0 ps SS (between registers), hold +26.9 ps SS and +2.1 ps FF | `signoff run`, `make -k flat-timing` (`top_eco_recover`) | open |
+| scan chains | at most 300 flops, within 10%, no phase over 30% | 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `make check-chains-top` (both levels) on the final databases (`top_eco_recover`) | met |
 | shift simulation | every chain shifts, capture between loads | PASS at both levels: 164 chains, no unknown on `scan_out` after the first load | `make shift-sim-top` on the final netlists of the build of `top_closure`; not rerun on the final of the ECO route; the lane in `shift_sim` | met |
 | `scan_en` multicycle of the flow constraints | a proof or a bench assertion | asserted by the shift bench at both levels, and seen failing with `clk_core` running through a shift | `shift_sim` | met |
-| SLVT share | at most 28% | lane 9.29%, top 5.67%, flat 8.89% of cells | `make slvt-share` on the final databases (`top_eco_route`) | met |
+| SLVT share | at most 28% | lane 9.29%, top 5.89%, flat 8.91% of cells | `make slvt-share` on the final databases (`top_eco_recover`) | met |
 | static IR per rail, both workloads | lane 0.5%, top 2.5%, flat 3% at 1.25 times power | top 1.720% VDD and 1.856% VSS dense, 0.627% and 0.621% shift; flat 1.629% and 1.813% dense, 0.613% and 0.611% shift, on the final of the build of `top_closure` (not rerun on the final of the ECO route); lane 0.403% dense, 0.100% shift (lane build of fef7a99) | `make ir-top ir-flat` (`top_closure`), `ir_workloads` for the lane | met by the own runs; `signoff run` reads 2.93% at the top against its 2% (`tool:` row) |
 | lane starting utilization | 53% | 52.9% | floorplan check (CI) | met |
 | top channels | at most 12 um | 11.84 to 11.91 um, spine 11.88 um | floorplan check (CI) | met |
