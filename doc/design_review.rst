@@ -314,7 +314,9 @@ R13      Open. Met on placement parasitics after the top's tree of commit
          commit 589a130 without ECO, skew is met at 84.6 ps and insertion
          reads 640.1 ps (run record top_closure); on the final of the
          whole ECO route of commit 6db6f20, 80.3 ps and 618.4 ps (run
-         record top_eco_route).
+         record top_eco_route); on the final of the recover ECO of
+         commit 65c915a, 87.0 ps and 620.9 ps (run record
+         top_eco_recover).
 R15, N2  The top's global routes of commit 261eaa6 and of the build of
          62c4e30 have no overflowing gcell and their detailed routes end
          with no violation, after the edge pins

@@ -134,7 +134,7 @@ database and reruns only when the content of its inputs changes.
 | `make lane-final lane-abstract` | lane synthesis through placement, scan, clock tree, global and detailed routing, the ECO stage, fill and GDS, then its abstract and SS, TT and FF timing views |
 | `make lane-handoff` | the lane's GDS, LEF, Liberty, netlist, SPEF and resolved SDC of each mode in `build/handoff/trc_lane` |
 | `make top-cts` | top synthesis, floorplan, power grid, placement, scan and clock trees |
-| `make top-final top-handoff` | the top's global and detailed routing, the ECO's func and shift passes and its whole route, fill, merged GDS and hand-off views; `TOP_FINAL_SOURCE=6_2_route` builds the final from the routed database without ECO |
+| `make top-final top-handoff` | the top's global and detailed routing, the ECO's func, shift and recover passes and its whole route, fill, merged GDS and hand-off views; `TOP_FINAL_SOURCE=6_2_route` builds the final from the routed database without ECO |
 | `make ir-lane ir-top ir-flat` | static IR of both workloads at each level, with maps |
 | `make flat-timing clock-insertion slvt-share` | the project's own flat timing, flat insertion and skew, and SLVT share checks |
 | `make check-chains-lane check-chains-top shift-sim-lane shift-sim-top` | the chain map check and the gate-level shift simulation |
@@ -156,21 +156,25 @@ neither wrapped nor repeated by these checks.
 Every miss of a check that runs stands in `signoff/pending` with its figure.
 Beyond those, the following are open:
 
-- the top's ECO: its shift pass repairs hold in the shift mode alone and
-  does not see func setup, so its buffers on the coverage and scan ports
-  leave func setup at -73.4 ps; a func setup pass after the shift pass, or
-  those ports' nets held in the shift pass, is the next step. Its hold
-  repair left -18.4 ps at FF in shift on the estimate (RSZ-0064) and took
-  45 minutes with the clock gates timed; one port register is 56.4 ps off
-  the mean arrival at FF, which the clock balance does not yet look at
-  (record `top_eco_route`);
+- the top's timing: setup -19.5 ps, func hold -8.7 ps and shift-mode hold
+  -17.4 ps on the final of the recover ECO; the recover pass's func
+  repairs can undo shift-mode hold on the tap FIFO pointer synchronizers,
+  and OpenROAD's modes (one session for func and shift) stopped with a
+  segmentation fault in a probe. The final in the build folder has the
+  placement of flow ef25070; the committed placement (1502a0f) holds a
+  buffer for each port over a lane, which a second build passed the
+  port buffer item with, but its read-pointer registers came late to the
+  tree and its setup read -53.5 ps (record `top_eco_recover`);
+- 24 slew pins at SS on that final, which the recover pass's buffer
+  removal may have made (not traced), and one port register 58.6 ps off
+  the mean arrival at FF under a leaf copy 130 um from its leaf;
 - the static IR that `signoff run` reads at the top follows where the M7
   straps cross the lanes' centres (a `tool:` row); placing the straps to
   suit that model is not done, since the lane draws its current along all
   of its straps;
-- flat insertion: 618.4 ps on the final of the ECO route, against 595 ps
-  (640.1 ps without ECO, 625.1 ps on an earlier build's ECO'd final); flat
-  skew is met at 80.3 ps. Attempts so far:
+- flat insertion: 620.9 ps on the final of the recover ECO, against 595 ps
+  (618.4 ps best, 640.1 ps without ECO, 625.1 ps on an earlier build's
+  ECO'd final); flat skew is met at 87.0 ps. Attempts so far:
   regional copies of the stagger muxes (met on placement parasitics
   only), the clock layer range with the M6 estimate, and the ECO's clock
   balance on the routed arrivals, whose lane delay now copies the
@@ -187,8 +191,8 @@ Beyond those, the following are open:
   about 20 core edges, so `window_valid`'s clear condition stuck at 0 is
   masked; the bench's ten runs took 42 s on the loaded machine, over the
   40 s that sign-off suggests, and are to be timed on a quiet one;
-- on the final of the ECO route, `make ir-top ir-flat` and `make
-  shift-sim-top` have not run yet (their last figures are on the build of
+- on the final of the recover ECO, `make ir-top ir-flat` and `make
+  shift-sim-top` have not run (their last figures are on the build of
   record `top_closure`);
 - the lane IR run on this build (the last one is on the build of
   fef7a99), and IR from windowed activity at full pixel rate;
