@@ -198,8 +198,15 @@ The project's own checks on the same final:
     +26.9 ps; func FF: setup +128.6 ps, hold +2.1 ps. The capture and
     shift modes were still running when this record was written.
 
-Not run on this final: ``make ir-top ir-flat shift-sim-top`` and ``make
-ir-lane``.
+``make shift-sim-top``
+    SHIFT SIMULATION PASS: 164 chains, pulses per phase 502, 502, 501 and
+    501 at 0, 2, 4 and 6 ns after each group start, none after
+    ``scan_en`` fell, no unknown on ``scan_out`` after the first load.
+
+Not run on this final: ``make ir-top ir-flat`` and ``make ir-lane``.
+
+CI (``.ci/run`` from a fresh clone with an empty HOME) passed with 7
+passed, 0 failed on commit 2c9902b.
 
 6 What is next
 --------------

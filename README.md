@@ -97,7 +97,7 @@ a `signoff run`, a record in `runs/`, or one of the project's own checks.
 | top routing | no overflow, no router violation | no overflowing gcell; detailed route and ECO route with no violation (38 min and 121 min beside another route); DRC passes in sign-off | `top_eco_route`, `top_eco_recover`, `signoff run` | met |
 | top sign-off, flat timing | SIGNOFF PASS, no negative slack | sign-off: SIGNOFF OPEN, 25 passed; setup -19.5 ps SS (4 endpoints), func and capture hold -8.7 ps FF (2 endpoints), shift-mode hold -17.4 ps FF (62) and -6.0 ps TT (7); flat: func setup -36.0 ps SS (between registers), hold +26.9 ps SS and +2.1 ps FF | `signoff run`, `make -k flat-timing` (`top_eco_recover`) | open |
 | scan chains | at most 300 flops, within 10%, no phase over 30% | 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `make check-chains-top` (both levels) on the final databases (`top_eco_recover`) | met |
-| shift simulation | every chain shifts, capture between loads | PASS at both levels: 164 chains, no unknown on `scan_out` after the first load | `make shift-sim-top` on the final netlists of the build of `top_closure`; not rerun on the final of the ECO route; the lane in `shift_sim` | met |
+| shift simulation | every chain shifts, capture between loads | PASS at both levels: 164 chains, no unknown on `scan_out` after the first load | `make shift-sim-top` on the final netlists of the recover ECO (`top_eco_recover`); the lane in `shift_sim` | met |
 | `scan_en` multicycle of the flow constraints | a proof or a bench assertion | asserted by the shift bench at both levels, and seen failing with `clk_core` running through a shift | `shift_sim` | met |
 | SLVT share | at most 28% | lane 9.29%, top 5.89%, flat 8.91% of cells | `make slvt-share` on the final databases (`top_eco_recover`) | met |
 | static IR per rail, both workloads | lane 0.5%, top 2.5%, flat 3% at 1.25 times power | top 1.720% VDD and 1.856% VSS dense, 0.627% and 0.621% shift; flat 1.629% and 1.813% dense, 0.613% and 0.611% shift, on the final of the build of `top_closure` (not rerun on the final of the ECO route); lane 0.403% dense, 0.100% shift (lane build of fef7a99) | `make ir-top ir-flat` (`top_closure`), `ir_workloads` for the lane | met by the own runs; `signoff run` reads 2.93% at the top against its 2% (`tool:` row) |
@@ -191,9 +191,8 @@ Beyond those, the following are open:
   about 20 core edges, so `window_valid`'s clear condition stuck at 0 is
   masked; the bench's ten runs took 42 s on the loaded machine, over the
   40 s that sign-off suggests, and are to be timed on a quiet one;
-- on the final of the recover ECO, `make ir-top ir-flat` and `make
-  shift-sim-top` have not run (their last figures are on the build of
-  record `top_closure`);
+- on the final of the recover ECO, `make ir-top ir-flat` has not run (its
+  last figures are on the build of record `top_closure`);
 - the lane IR run on this build (the last one is on the build of
   fef7a99), and IR from windowed activity at full pixel rate;
 - the lane's scan stage keeps its own copies of the procedures that
