@@ -195,8 +195,10 @@ The project's own checks on the same final:
 
 ``make -k flat-timing``
     func SS: setup -36.0 ps (55 endpoints, all between registers), hold
-    +26.9 ps; func FF: setup +128.6 ps, hold +2.1 ps. The capture and
-    shift modes were still running when this record was written.
+    +26.9 ps; func FF: setup +128.6 ps, hold +2.1 ps; capture the same
+    at both corners; shift SS: setup +468.3 ps, hold +13.0 ps (PASS). The
+    shift mode at FF was still running when this record was written
+    (sign-off reads -17.4 ps there).
 
 ``make shift-sim-top``
     SHIFT SIMULATION PASS: 164 chains, pulses per phase 502, 502, 501 and
