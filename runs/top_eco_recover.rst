@@ -196,9 +196,9 @@ The project's own checks on the same final:
 ``make -k flat-timing``
     func SS: setup -36.0 ps (55 endpoints, all between registers), hold
     +26.9 ps; func FF: setup +128.6 ps, hold +2.1 ps; capture the same
-    at both corners; shift SS: setup +468.3 ps, hold +13.0 ps (PASS). The
-    shift mode at FF was still running when this record was written
-    (sign-off reads -17.4 ps there).
+    at both corners; shift SS: setup +468.3 ps, hold +13.0 ps (PASS); shift FF:
+    setup +659.5 ps, hold -17.4 ps (113 endpoints, FAIL), as sign-off
+    reads.
 
 ``make shift-sim-top``
     SHIFT SIMULATION PASS: 164 chains, pulses per phase 502, 502, 501 and

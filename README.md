@@ -95,7 +95,7 @@ a `signoff run`, a record in `runs/`, or one of the project's own checks.
 | flat insertion and skew | 595 ps and 100 ps | 620.9 ps and 87.0 ps at SS, flat, on the final of the recover ECO; earlier finals 618.4 ps, 625.1 ps, 640.1 ps (no ECO) | `make clock-insertion` (`top_eco_recover`, `top_eco_route`, `top_eco`, `top_closure`) | skew met, insertion open after four builds |
 | top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | 314.7 ps to a lane pin, pins 17.3 ps apart, flat on the final of the recover ECO | `make clock-insertion` (`top_eco_recover`) | spread met, trunk open |
 | top routing | no overflow, no router violation | no overflowing gcell; detailed route and ECO route with no violation (38 min and 121 min beside another route); DRC passes in sign-off | `top_eco_route`, `top_eco_recover`, `signoff run` | met |
-| top sign-off, flat timing | SIGNOFF PASS, no negative slack | sign-off: SIGNOFF OPEN, 25 passed; setup -19.5 ps SS (4 endpoints), func and capture hold -8.7 ps FF (2 endpoints), shift-mode hold -17.4 ps FF (62) and -6.0 ps TT (7); flat: func and capture setup -36.0 ps SS (between registers), hold +26.9 ps SS and +2.1 ps FF; shift-mode SS setup +468.3 ps, hold +13.0 ps (FF not finished) | `signoff run`, `make -k flat-timing` (`top_eco_recover`) | open |
+| top sign-off, flat timing | SIGNOFF PASS, no negative slack | sign-off: SIGNOFF OPEN, 25 passed; setup -19.5 ps SS (4 endpoints), func and capture hold -8.7 ps FF (2 endpoints), shift-mode hold -17.4 ps FF (62) and -6.0 ps TT (7); flat: func and capture setup -36.0 ps SS (between registers), hold +26.9 ps SS and +2.1 ps FF; shift-mode hold +13.0 ps SS and -17.4 ps FF (113 endpoints) | `signoff run`, `make -k flat-timing` (`top_eco_recover`) | open |
 | scan chains | at most 300 flops, within 10%, no phase over 30% | 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `make check-chains-top` (both levels) on the final databases (`top_eco_recover`) | met |
 | shift simulation | every chain shifts, capture between loads | PASS at both levels: 164 chains, no unknown on `scan_out` after the first load | `make shift-sim-top` on the final netlists of the recover ECO (`top_eco_recover`); the lane in `shift_sim` | met |
 | `scan_en` multicycle of the flow constraints | a proof or a bench assertion | asserted by the shift bench at both levels, and seen failing with `clk_core` running through a shift | `shift_sim` | met |
