@@ -21,7 +21,10 @@
 #     less group_window.
 #
 #   - first, registers that stand more than leaf_limit from their leaf
-#     buffer get a copy of that buffer beside them.
+#     buffer move to a nearer leaf below the same root, or else get a copy
+#     of their leaf beside them;
+#   - then every leaf whose registers arrive a delay step or more before
+#     their family's mean gets delay buffers in front of it.
 #
 # Each change is a whole step; the changed nets are routed again by the
 # ECO with the others. Returns the number of buffers added and removed.
@@ -85,9 +88,10 @@ proc clock_balance::mux_above {term} {
     error "clock balance: no stagger mux within 40 cells above [[$term getInst] getName]"
 }
 
-# Late arrivals at SS of clk_core at the top's registers, by family (the
-# bare name of the stagger mux above them)
-proc clock_balance::family_arrivals {} {
+# Late arrivals at SS of clk_core at the top's register clock pins, each
+# with its family (the bare name of the stagger mux above it): a list of
+# {term family time}
+proc clock_balance::register_arrivals {} {
     variable corner
     variable clock
     sta::worst_slack_cmd max
@@ -105,9 +109,20 @@ proc clock_balance::family_arrivals {} {
             }
         }
         if {$time eq ""} continue
-        set mux [mux_above [sta::sta_to_db_pin $pin]]
+        set term [sta::sta_to_db_pin $pin]
+        set mux [mux_above $term]
         if {$mux eq ""} continue
-        dict lappend found [bare [$mux getName]] $time
+        lappend found [list $term [bare [$mux getName]] $time]
+    }
+    return $found
+}
+
+# The same by family
+proc clock_balance::family_arrivals {} {
+    set found {}
+    foreach entry [register_arrivals] {
+        lassign $entry term family time
+        dict lappend found $family $time
     }
     return $found
 }
@@ -248,6 +263,148 @@ proc clock_balance::split_far_leaves {channel limit} {
     return $copies
 }
 
+# The first cell above a clock net that is no buffer: a stagger mux, a
+# clock gate, or the port ("" then). Leaves below one root share a clock.
+proc clock_balance::tree_root {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set inst [driver $net]
+        if {$inst eq ""} {
+            return ""
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "clock balance: no root within 40 buffers above [$net getName]"
+}
+
+# Leaf buffers of the tree: each drives register, clock gate and SRAM clock
+# pins only, and perhaps the tree builder's dummy loads (clkload*). Returns a
+# dict of leaf name to its clock pins.
+proc clock_balance::leaves {} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] && ![string match clock_balance_leaf_* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        set terms {}
+        foreach term [$output getITerms] {
+            if {[$term isOutputSignal]} continue
+            if {[string match clkload* [[$term getInst] getName]]} continue
+            if {[[$term getMTerm] getName] ni {CLK clk}} {
+                set terms {}
+                break
+            }
+            lappend terms $term
+        }
+        if {[llength $terms]} {
+            dict set found [$inst getName] $terms
+        }
+    }
+    return $found
+}
+
+proc clock_balance::centre {inst} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc clock_balance::term_distance {term point} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set pin [$term getBBox]
+    return [expr {abs([$pin xCenter] / double($dbu) - [lindex $point 0]) + abs([$pin yCenter] / double($dbu) - [lindex $point 1])}]
+}
+
+# A register more than limit from its leaf moves to the nearest other leaf
+# below the same root, where one with fewer than leaf_loads loads stands
+# within limit: the leaves of a
+# family lie along the spine, and a leaf copy on the parent's net (below)
+# hung 130 um of wire on a parent with 12 loads, whose register then came
+# 58.6 ps from the mean at FF (run record top_eco_recover). Returns the
+# number of registers moved.
+proc clock_balance::rehome_far_registers {channel limit} {
+    set leaves [leaves]
+    set by_root {}
+    set places {}
+    dict for {name terms} $leaves {
+        set inst [$::block findInst $name]
+        dict lappend by_root [tree_root [[$inst findITerm A] getNet]] $name
+        dict set places $name [centre $inst]
+    }
+    set loads [dict map {name terms} $leaves {llength $terms}]
+    set moved 0
+    dict for {name terms} $leaves {
+        set inst [$::block findInst $name]
+        set root [tree_root [[$inst findITerm A] getNet]]
+        foreach term $terms {
+            if {[term_distance $term [dict get $places $name]] <= $limit} continue
+            set best ""
+            set best_distance $limit
+            foreach other [dict get $by_root $root] {
+                if {$other eq $name || [dict get $loads $other] >= $::clock_balance::leaf_loads} continue
+                set distance [term_distance $term [dict get $places $other]]
+                if {$distance <= $best_distance} {
+                    set best $other
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} continue
+            move_terms [list $term] [[[$::block findInst $best] findITerm Y] getNet]
+            dict incr loads $best
+            puts $channel [format "register %s from leaf %s to leaf %s, %.1f um away" \
+                [[$term getInst] getName] $name $best $best_distance]
+            incr moved
+        }
+    }
+    return $moved
+}
+
+# Every leaf whose registers arrive, on their mean, at least one delay step
+# before the mean of their family gets that many delay buffers (at most
+# four) in front of its input, as far as its latest register stays at or
+# below group_late_limit. The tree's own leaves spread over about 100 ps
+# inside a family on the global route of the build with port buffers:
+# g_tap[5].u_tap_fifo.read_pointer[2]_reg at 574.6 ps launched to
+# middle_data[2] at 481.9 ps. Late leaves are moved by the family step.
+# Returns the number of buffers added.
+proc clock_balance::balance_leaves {channel step} {
+    set leaf_names [dict keys [leaves]]
+    set leaf_times {}
+    set leaf_family {}
+    set family_times {}
+    foreach entry [register_arrivals] {
+        lassign $entry term family time
+        set leaf [driver [$term getNet]]
+        if {$leaf eq "" || [$leaf getName] ni $leaf_names} continue
+        dict lappend leaf_times [$leaf getName] $time
+        dict set leaf_family [$leaf getName] $family
+        dict lappend family_times $family $time
+    }
+    set added 0
+    set delayed 0
+    dict for {name times} $leaf_times {
+        set family [dict get $leaf_family $name]
+        set gap [expr {[mean [dict get $family_times $family]] - [mean $times]}]
+        if {$gap < $step} continue
+        set count [expr {min(4, int(round($gap / $step)))}]
+        while {$count > 0 && [tcl::mathfunc::max {*}$times] + $count * $step > $::clock_balance::group_late_limit} {
+            incr count -1
+        }
+        if {$count == 0} continue
+        set inst [$::block findInst $name]
+        add_delay [list [$inst findITerm A]] $count clock_balance_leaf_delay \
+            $::clock_balance::delay_master [$inst getLocation]
+        puts $channel [format "leaf %s (%s, %d registers) %.1f ps before its family's mean: %d buffers" \
+            $name $family [llength $times] $gap $count]
+        incr added $count
+        incr delayed
+    }
+    puts $channel "leaves delayed: $delayed, buffers $added"
+    return $added
+}
+
 proc clock_balance::run {report} {
     variable corner
     set ::clock_balance::delay_master [[ord::get_db] findMaster BUFx2[vt_suffix $::vt_fast]]
@@ -273,6 +430,8 @@ proc clock_balance::run {report} {
     set step [mean $steps]
     puts $channel [format "delay step %.1f ps (mean of %d buffers)" $step [llength $steps]]
 
+    set rehomed [rehome_far_registers $channel $::clock_balance::leaf_limit]
+    puts $channel "registers moved to a nearer leaf: $rehomed"
     set copies [split_far_leaves $channel $::clock_balance::leaf_limit]
     puts $channel "leaf copies: $copies"
 
@@ -326,6 +485,10 @@ proc clock_balance::run {report} {
         $lane_sink_early $lane_sink_late $lane_sink_mean]
     puts $channel [format "group target %.1f ps (mean), registers kept within %.1f to %.1f ps" $target $low $high]
 
+    # Leaves inside their families, then the families
+    set leaf_delays [balance_leaves $channel $step]
+    incr added $leaf_delays
+
     # Register groups
     set arrivals [family_arrivals]
     puts $channel [format "%-34s %5s %8s %8s %8s %6s %6s" family sinks early late mean chain change]
@@ -375,5 +538,7 @@ set clock_balance::lane_mismatch_target 10.0
 set clock_balance::top_bias             25.0
 set clock_balance::group_late_limit    590.0
 set clock_balance::group_window         95.0
-# A register farther than this from its leaf buffer gets a copy of it
+# A register farther than this from its leaf buffer moves to a nearer leaf
+# or gets a copy of its own; a leaf takes registers up to this many loads
 set clock_balance::leaf_limit           40.0
+set clock_balance::leaf_loads           16

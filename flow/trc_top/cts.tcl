@@ -334,7 +334,10 @@ clock_tree_synthesis -root_buf [lindex $tree_buffers end] -buf_list $tree_buffer
 # top_route). A leaf buffer, one that drives only clock pins of registers,
 # clock gates and SRAMs, moves to the centre of its loads when it stands
 # more than 15 um from it. Its input wire grows by as much, but is driven
-# by a tree buffer with few loads.
+# by a tree buffer with few loads. The tree builder's dummy loads (clkload*)
+# on a leaf count for no register and move with it: a first version that
+# took them for other loads left 16 leaves of build B, with up to 11 of
+# their 12 registers 40 to 90 um away, where they stood.
 proc centre_far_leaves {limit} {
     set moved 0
     foreach inst [$::block getInsts] {
@@ -343,8 +346,13 @@ proc centre_far_leaves {limit} {
         if {$net eq "NULL"} continue
         set xs {}
         set ys {}
+        set dummies {}
         foreach term [$net getITerms] {
             if {[$term isOutputSignal]} continue
+            if {[string match clkload* [[$term getInst] getName]]} {
+                lappend dummies [$term getInst]
+                continue
+            }
             if {[[$term getMTerm] getName] ni {CLK clk}} {
                 set xs {}
                 break
@@ -361,12 +369,51 @@ proc centre_far_leaves {limit} {
         set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
         if {$distance > $limit} {
             $inst setLocation [um [expr {$x - [$box getDX] / 2.0 / $::dbu}]] [um [expr {$y - [$box getDY] / 2.0 / $::dbu}]]
+            foreach dummy $dummies {
+                $dummy setLocation {*}[$inst getLocation]
+            }
             incr moved
         }
     }
     return $moved
 }
 puts "leaf buffers moved to their loads: [centre_far_leaves 15.0]"
+
+# A stagger mux whose sinks hold registers and SRAMs drives two trees, and
+# the tree builder put the SRAMs' root at their centre, up to 106 um from
+# the mux: the mux, an AO22x2, then drove 28 fF with a 230 ps slew and
+# 100 ps of delay at SS in the build with port buffers, which read
+# differently at each corner and in each extraction. Every load of a mux
+# more than mux_reach from it moves to a repeater beside the mux.
+set mux_reach 15.0
+proc drive_far_mux_loads {limit} {
+    set added 0
+    foreach inst [$::block getInsts] {
+        if {![regexp {u_(core|link)_clock_mux\d\.u_select$} [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+        set far {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set pin [$term getBBox]
+            if {abs([$pin xCenter] / double($::dbu) - $x) + abs([$pin yCenter] / double($::dbu) - $y) > $limit} {
+                lappend far $term
+            }
+        }
+        if {[llength $far] == 0} continue
+        set name [format "clock_mux_drive_%d" [incr added]]
+        set buffer [clock_buffer $::repeater_master $name $x $y $net]
+        foreach term $far {
+            $term disconnect
+            $term connect [driven_net $buffer]
+        }
+        puts "mux [$inst getName]: [llength $far] loads past $limit um on repeater $name"
+    }
+    return $added
+}
+puts "mux repeaters: [drive_far_mux_loads $mux_reach]"
 legalize
 
 set groups {}

@@ -196,13 +196,20 @@ if {$mode eq "shift"} {
 
 # 15 ps of margin: the route that follows builds every wire again, and
 # after the first whole ECO route of this build the fast corner's hold,
-# repaired with 8 ps, read -8.2 ps (tap ports to FIFO entries).
+# repaired with 8 ps, read -8.2 ps (tap ports to FIFO entries). The shift
+# pass takes 20 ps: repaired with 15, shift-mode hold read -17.4 ps at FF
+# after the ECO route of run record top_eco_recover (tap FIFO entries and
+# pointer synchronizers, whose func paths have hundreds of ps to spare).
+# With 25 ps a probe on the build with port buffers found 4,390 endpoints
+# to repair, against 1,134 with 15, and had not ended its first round of
+# repair after 35 minutes.
+set hold_margin [expr {$mode eq "shift" ? 20 : 15}]
 proc repair_hold {} {
-    global gate_nets
+    global gate_nets hold_margin
     if {[llength $gate_nets] > 0} {
         set_dont_touch $gate_nets
     }
-    repair_timing -hold -hold_margin 15 -skip_buffer_removal
+    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
     if {[llength $gate_nets] > 0} {
         unset_dont_touch $gate_nets
     }
@@ -212,6 +219,38 @@ proc repair_hold {} {
 # func pass had left at +2.2 ps on its parasitics read -26 ps once every
 # wire was routed again (defect merge columns).
 set setup_margin 25
+
+# Shift-mode hold guard. The recover pass times func alone, and its setup
+# repair resized and removed cells on shift-mode hold paths: shift hold at
+# FF went from the shift pass's margin to -17.4 ps on 62 endpoints in run
+# record top_eco_recover, and to -22.6 ps on 371 in the build beside it.
+# The shift pass writes the cells between the registers of every shift
+# path with less than guard_slack of hold at its end; the recover pass keeps them
+# dont_touch, so that it can neither resize nor remove them.
+# The guard reaches 15 ps past the shift margin, since repair leaves its
+# paths at or just above the margin
+set guard_slack 35
+set guard_file  $stage_dir/6_4_eco_shift_guard.txt
+set guarded     {}
+if {$mode eq "recover"} {
+    if {![file exists $guard_file]} {
+        error "ECO (recover): the shift pass's guard list $guard_file is missing"
+    }
+    set channel [open $guard_file]
+    foreach name [split [string trim [read $channel]] \n] {
+        if {[string match #* $name]} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "ECO (recover): guarded cell $name is not in the design"
+        }
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend guarded $inst
+        }
+    }
+    close $channel
+    puts "ECO ($mode) cells on shift-mode hold paths kept: [llength $guarded]"
+}
 
 set masters [master_snapshot]
 global_route -start_incremental {*}$incremental_bounds
@@ -253,6 +292,10 @@ if {$mode eq "func"} {
     set setup_margin 0
     repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    # The buffer removal can leave a driver with a load too large for its
+    # slew: 24 pins read over 0.32 ns at SS after run record
+    # top_eco_recover, against none after the func pass.
+    repair_design -slew_margin 20 -cap_margin 10
 }
 repair_hold
 place_changes $masters 1
@@ -269,9 +312,43 @@ if {$mode in {shift recover}} {
     global_route -start_incremental {*}$incremental_bounds
     if {$mode eq "recover"} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+        repair_design -slew_margin 20 -cap_margin 10
     }
     repair_hold
     place_changes $round_masters 2
+}
+
+if {$mode eq "shift"} {
+    set names [dict create]
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                          -slack_max $guard_slack] {
+        set path  [$path_end path]
+        set start [[$path start_path] pin]
+        set end   [$path_end pin]
+        set ends  {}
+        foreach pin [list $start $end] {
+            if {![$pin is_top_level_port]} {
+                lappend ends [get_full_name [$pin instance]]
+            }
+        }
+        # The pins run from the endpoint back to the startpoint and on
+        # through the launching clock's tree, which stays out
+        foreach pin [$path pins] {
+            if {$pin eq $start} break
+            if {[$pin is_top_level_port] || [$pin is_hierarchical]} continue
+            set inst [$pin instance]
+            if {[get_full_name $inst] in $ends} continue
+            dict set names [[sta::sta_to_db_inst $inst] getName] 1
+        }
+    }
+    set channel [open $guard_file w]
+    puts $channel "# Cells on shift-mode hold paths under $guard_slack ps at FF (flow/trc_top/eco.tcl, shift pass)"
+    puts $channel [join [dict keys $names] \n]
+    close $channel
+    puts "ECO ($mode) cells on shift-mode hold paths under $guard_slack ps: [dict size $names]"
+}
+foreach inst $guarded {
+    $inst setDoNotTouch 0
 }
 
 set added 0
