@@ -225,8 +225,13 @@ set setup_margin 25
 # FF went from the shift pass's margin to -17.4 ps on 62 endpoints in run
 # record top_eco_recover, and to -22.6 ps on 371 in the build beside it.
 # The shift pass writes the cells between the registers of every shift
-# path with less than guard_slack of hold at its end; the recover pass keeps them
-# dont_touch, so that it can neither resize nor remove them.
+# path with less than guard_slack of hold at its end; the recover pass keeps
+# them dont_touch through its setup repair, so that it can neither resize
+# nor remove them. Its design rule and hold repair run with them free:
+# with them kept, hold repair stopped on a net whose loads were all
+# guarded (RSZ-3009, no load to buffer) and design rule repair on a
+# guarded load pin (RSZ-3006). Should the guarded setup repair stop so
+# too, it says so and runs again without the guard.
 # The guard reaches 15 ps past the shift margin, since repair leaves its
 # paths at or just above the margin
 set guard_slack 35
@@ -244,12 +249,25 @@ if {$mode eq "recover"} {
             error "ECO (recover): guarded cell $name is not in the design"
         }
         if {![$inst isDoNotTouch]} {
-            $inst setDoNotTouch 1
             lappend guarded $inst
         }
     }
     close $channel
     puts "ECO ($mode) cells on shift-mode hold paths kept: [llength $guarded]"
+}
+proc guard {on} {
+    foreach inst $::guarded {
+        $inst setDoNotTouch $on
+    }
+}
+proc guarded_setup_repair {args} {
+    guard 1
+    set failed [catch {repair_timing -setup {*}$args} message]
+    guard 0
+    if {$failed} {
+        puts "ECO (recover) guarded setup repair stopped ($message); repeated without the guard"
+        repair_timing -setup {*}$args
+    }
 }
 
 set masters [master_snapshot]
@@ -291,7 +309,7 @@ if {$mode eq "func"} {
     # left 609 shift-mode hold misses at FF, worst -34.5 ps.
     set setup_margin 0
     repair_design -slew_margin 20 -cap_margin 10
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    guarded_setup_repair -setup_margin $setup_margin -repair_tns 100
     # The buffer removal can leave a driver with a load too large for its
     # slew: 24 pins read over 0.32 ns at SS after run record
     # top_eco_recover, against none after the func pass.
@@ -311,7 +329,7 @@ if {$mode in {shift recover}} {
     set round_masters [master_snapshot]
     global_route -start_incremental {*}$incremental_bounds
     if {$mode eq "recover"} {
-        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+        guarded_setup_repair -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
         repair_design -slew_margin 20 -cap_margin 10
     }
     repair_hold
@@ -347,10 +365,6 @@ if {$mode eq "shift"} {
     close $channel
     puts "ECO ($mode) cells on shift-mode hold paths under $guard_slack ps: [dict size $names]"
 }
-foreach inst $guarded {
-    $inst setDoNotTouch 0
-}
-
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
