@@ -59,4 +59,7 @@ top recover ECO (A)     65c915a ECO route         -53.2    \          +2.1   0  
 top sign-off (A)        65c915a SIGNOFF OPEN      -19.5    \          -17.4  0        0     \             top_eco_recover
 top port buffers (B)    1502a0f GRT               -82.9    -965.8     -62.1  0        \     \             top_eco_recover
 top port buffers (B)    1502a0f ECO route         -53.5    \          -6.4   0        0     \             top_eco_recover
+top tree fixes          ba6d89a GRT               -137.0   -2,651.1   -34.8  0        \     \             top_tree_rebuild
+top tree fixes          ba6d89a route             -156.8   -12,576.4  -40.3  0        0     \             top_tree_rebuild
+top tree fixes ECO      c42b4ad recover estimate  +0.4     0          \      \        \     \             top_tree_rebuild
 ======================= ======= ================= ======== ========== ====== ======== ===== ============= ====================

@@ -63,6 +63,17 @@ corners and constraints (278.6 mW, 476,730 um of wire). Four stay open on pendin
   middle of each of its pin shapes (`tool:` row; tried again with signoff
   1.6d, same figure); the project's own IR run stands in.
 
+A rebuild from the tree stage on the placement with port buffers, with
+the tree and ECO changes of commits ba6d89a and c42b4ad (leaves centred
+without their dummy loads, repeaters at stagger muxes with far loads, far
+registers moved to a near leaf, early leaves delayed, shift-mode hold
+cells guarded through the recover pass), has run through its ECO passes
+(setup +0.4 ps on the recover pass's estimate); its ECO route was still
+running at the end of this session, on one thread in its guides-tiles
+iterations, with 18 violations left (record `top_tree_rebuild`). Its final,
+views and sign-off have not run, so the figures above stay those of
+build A.
+
 Flat insertion reads 620.9 ps on that final against 595 ps (618.4 ps was
 the best of four builds), flat skew 87.0 ps against 100 ps. The
 block is not signed off. The gate-level shift simulation found a design
@@ -157,17 +168,23 @@ Every miss of a check that runs stands in `signoff/pending` with its figure.
 Beyond those, the following are open:
 
 - the top's timing: setup -19.5 ps, func hold -8.7 ps and shift-mode hold
-  -17.4 ps on the final of the recover ECO; the recover pass's func
-  repairs can undo shift-mode hold on the tap FIFO pointer synchronizers,
-  and OpenROAD's modes (one session for func and shift) stopped with a
-  segmentation fault in a probe. The final in the build folder has the
-  placement of flow ef25070; the committed placement (1502a0f) holds a
-  buffer for each port over a lane, which a second build passed the
-  port buffer item with, but its read-pointer registers came late to the
-  tree and its setup read -53.5 ps (record `top_eco_recover`);
-- 24 slew pins at SS on that final, which the recover pass's buffer
-  removal may have made (not traced), and one port register 58.6 ps off
-  the mean arrival at FF under a leaf copy 130 um from its leaf;
+  -17.4 ps on the final of the recover ECO; OpenROAD's modes (one session
+  for func and shift) stopped with a segmentation fault in a probe. The
+  final in the build folder has the placement of flow ef25070; the
+  committed placement (1502a0f) holds a buffer for each port over a lane.
+  The rebuild on it (record `top_tree_rebuild`) guards shift-mode hold
+  cells through the recover pass, yet a probe on a new global route of
+  its recover result read 50 shift hold misses at FF (worst -20.9 ps),
+  part of it the estimate's own spread between passes; its ECO route,
+  final and sign-off are still to run;
+- the tap 5 read path (read pointer through the read mux to
+  `middle_data`) is the worst setup path at every stage of the last three
+  builds, from region 0 to region 1 below different mux copies;
+- 24 slew pins at SS on build A's final, which the recover pass's buffer
+  removal may have made (not traced; the flow now repairs design rules
+  after it), and one port register 58.6 ps off the mean arrival at FF
+  under a leaf copy 130 um from its leaf (the clock balance now moves
+  such registers to a near leaf first);
 - the static IR that `signoff run` reads at the top follows where the M7
   straps cross the lanes' centres (a `tool:` row); placing the straps to
   suit that model is not done, since the lane draws its current along all
