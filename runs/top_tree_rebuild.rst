@@ -156,8 +156,22 @@ ECO route (running when this record was written)
     iteration, 86 after the sixth, 39 after the eighth and 18 after the
     ninth. From the seventh iteration on, each guides-tiles iteration ran
     on one thread for 10 to 30 minutes (build B's ECO route took seconds
-    for each and 3,349 s in all); at 20:20 UTC the route had run 88
-    minutes and was in its tenth iteration.
+    for each and 3,349 s in all). From the 15th iteration on, 3
+    violations stood in every report (``eco_route_drc.rpt-15.rpt`` and
+    ``-20.rpt``), all on M4 against the supply nets within 0.3 um of each
+    other, at x = 341.6 to 341.9 um, y = 110.1 to 111.2 um:
+
+    .. code-block:: text
+
+       Metal Spacing  VSS, net4811                      M4
+       Short          g_tap[0].u_pixel_route.reset, VSS M4
+       Short          VDD, net5072                      M4
+
+    The spot lies in the spine among about 30 logic cells of the read
+    muxes and tap 0's pixel route, all placed by the flow. At 20:45 UTC,
+    114 minutes in, the route was in its 20th iteration; the script stops
+    with an error, and keeps a database with the violations, if any are
+    left after the router's last iteration.
 
 5 Where the build stands
 ------------------------
@@ -179,8 +193,9 @@ TT), from an SDC without a driving cell at the inputs.
 6 What is next
 --------------
 
-- Finish the ECO route, build the final and views, and run sign-off and
-  the project's checks on it.
+- Clear the three M4 violations of the ECO route (more room for the cells
+  at that spot, or their nets' wires destroyed and routed again), then
+  build the final and views and run sign-off and the project's checks.
 - The tap 5 read path (read pointer through a 16-entry read mux to
   ``middle_data``) crosses from region 0 to region 1 and is the worst
   setup path at every stage of the last three builds; its launch and

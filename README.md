@@ -69,8 +69,9 @@ without their dummy loads, repeaters at stagger muxes with far loads, far
 registers moved to a near leaf, early leaves delayed, shift-mode hold
 cells guarded through the recover pass), has run through its ECO passes
 (setup +0.4 ps on the recover pass's estimate); its ECO route was still
-running at the end of this session, on one thread in its guides-tiles
-iterations, with 18 violations left (record `top_tree_rebuild`). Its final,
+running at the end of this session, with 3 violations on M4 against the
+supply nets at one spot of the spine that no iteration from the 15th on
+cleared (record `top_tree_rebuild`). Its final,
 views and sign-off have not run, so the figures above stay those of
 build A.
 
@@ -175,8 +176,9 @@ Beyond those, the following are open:
   The rebuild on it (record `top_tree_rebuild`) guards shift-mode hold
   cells through the recover pass, yet a probe on a new global route of
   its recover result read 50 shift hold misses at FF (worst -20.9 ps),
-  part of it the estimate's own spread between passes; its ECO route,
-  final and sign-off are still to run;
+  part of it the estimate's own spread between passes; its ECO route
+  keeps 3 violations at one spot, and its final and sign-off are still to
+  run;
 - the tap 5 read path (read pointer through the read mux to
   `middle_data`) is the worst setup path at every stage of the last three
   builds, from region 0 to region 1 below different mux copies;
