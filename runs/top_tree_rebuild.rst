@@ -186,6 +186,10 @@ Sign-off's ir check was tried again on build A's final with signoff
 1.6d (``signoff run signoff/trc_top.toml --only ir``): 2.9348% on VDD and
 2.8725% on VSS, the same figures as before.
 
+CI (``.ci/run`` from a fresh clone with an empty HOME) passed with 7
+passed, 0 failed on commit 63a03b7; later commits change this record and
+the README only.
+
 The lane's timing views are written one corner in a session of its own
 (``make lane-abstract`` runs ``timing_model.tcl`` once each for SS, FF and
 TT), from an SDC without a driving cell at the inputs.
