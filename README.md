@@ -71,9 +71,10 @@ cells guarded through the recover pass), has run through its ECO passes
 (setup +0.4 ps on the recover pass's estimate); its ECO route was still
 running at the end of this session, with 3 violations on M4 against the
 supply nets at one spot of the spine that no iteration from the 15th on
-cleared (record `top_tree_rebuild`). Its final,
-views and sign-off have not run, so the figures above stay those of
-build A.
+cleared (record `top_tree_rebuild`). Its final, views and sign-off have
+not run, so the figures above stay those of build A; the build folder
+holds the rebuild's stages from the tree to the recover pass beside build
+A's final, views and GDS.
 
 Flat insertion reads 620.9 ps on that final against 595 ps (618.4 ps was
 the best of four builds), flat skew 87.0 ps against 100 ps. The
