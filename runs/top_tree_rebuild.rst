@@ -168,8 +168,9 @@ ECO route (running when this record was written)
        Short          VDD, net5072                      M4
 
     The spot lies in the spine among about 30 logic cells of the read
-    muxes and tap 0's pixel route, all placed by the flow. At 20:45 UTC,
-    114 minutes in, the route was in its 20th iteration; the script stops
+    muxes and tap 0's pixel route, all placed by the flow. At 21:00 UTC,
+    129 minutes in, the 31st iteration had left 2 of them and the route
+    went on in its 32nd; the script stops
     with an error, and keeps a database with the violations, if any are
     left after the router's last iteration.
 

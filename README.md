@@ -70,8 +70,8 @@ registers moved to a near leaf, early leaves delayed, shift-mode hold
 cells guarded through the recover pass), has run through its ECO passes
 (setup +0.4 ps on the recover pass's estimate); its ECO route was still
 running at the end of this session, with 3 violations on M4 against the
-supply nets at one spot of the spine that no iteration from the 15th on
-cleared (record `top_tree_rebuild`). Its final, views and sign-off have
+supply nets at one spot of the spine from its 15th iteration on, and 2
+after its 31st (record `top_tree_rebuild`). Its final, views and sign-off have
 not run, so the figures above stay those of build A; the build folder
 holds the rebuild's stages from the tree to the recover pass beside build
 A's final, views and GDS.
