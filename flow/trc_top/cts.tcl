@@ -434,9 +434,10 @@ for {set phase 0} {$phase < $phases} {incr phase} {
 # ----------------------------------------------------------------------------
 # Lane trunk of clk_core
 # ----------------------------------------------------------------------------
-# From the port down to the spine, along the spine to its centre, then an
-# H-tree: one branch to the middle of each half, one to each column of
-# lanes. Each column's end buffer drives the facing pair of lane pins.
+# From the root buffer beside the port down the central gap to the
+# spine's centre, then an H-tree: one branch to the middle of each half,
+# one to each column of lanes. Each column's end buffer drives the facing
+# pair of lane pins.
 proc channel_rows {} {
     set south 0
     set north 1e9
@@ -464,13 +465,68 @@ dict for {column members} $columns {
     dict set column_x $column [term_x [[lindex $members 0] findITerm clk_core]]
 }
 
-set core_port  [[$block findBTerm clk_core] getNet]
-set port_x     [expr {[[[$block findBTerm clk_core] getBBox] xCenter] / double($dbu)}]
-set trunk_root [repeater_route $core_port [list [list $port_x $spine_y] [list $centre_x $spine_y]] clock_trunk]
-set trunk_root_net [driven_net $trunk_root]
+# The port stands at the middle of the north edge over the gap between
+# lanes 6 and 5 (floorplan.tcl), and the root buffer in the rows kept for
+# it beside the port: the port's driver then sees one pin, and the root
+# drives the wire down the gap to the spine's centre, where the trunk's
+# two halves and the register trees' root take it. In the build before,
+# the port stood over lane 6 and its driver took 63.5 ps at SS into the
+# 26.8 fF of port net to the spine, and a trunk leg of 51 um along the
+# spine to its centre added a repeater (run record top_clock_eco).
+set root_box {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMax] <= [[$block getDieArea] yMax] - 10 * [um $row_height]} continue
+    if {[$box xMin] > [um $centre_x] || [$box xMax] < [um $centre_x]} continue
+    if {[$box xMax] - [$box xMin] > [um 20.0]} continue
+    lappend root_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+}
+if {[llength $root_box] != 1} {
+    error "clock root: [llength $root_box] blockages found over the root rows, one expected"
+}
+lassign [lindex $root_box 0] root_x0 root_y0 root_x1 root_y1
+set core_port [[$block findBTerm clk_core] getNet]
+set port_loads {}
+foreach term [$core_port getITerms] {
+    if {[$term isInputSignal]} {
+        lappend port_loads $term
+    }
+}
+# On a site of the middle row of the four, in that row's orientation
+set root_y    [expr {($root_y0 + $root_y1) / 2}]
+set root_row  ""
+foreach row [$block getRows] {
+    set origin [$row getOrigin]
+    set row_box [$row getBBox]
+    if {[lindex $origin 1] == $root_y && [$row_box xMin] <= $root_x0 && [$row_box xMax] >= $root_x1} {
+        set root_row $row
+    }
+}
+if {$root_row eq ""} {
+    error "clock root: no row at y = [expr {$root_y / double($dbu)}] um in the root rows"
+}
+set site_step [[$root_row getSite] getWidth]
+set row_x0   [[$root_row getBBox] xMin]
+set root_x    [expr {$row_x0 + int(round(([um $centre_x] - [$repeater_master getWidth] / 2 - $row_x0) / double($site_step))) * $site_step}]
+set root [clock_buffer $repeater_master clock_root \
+    [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] $core_port]
+$root setOrient [$root_row getOrient]
+$root setLocation $root_x $root_y
+$root setPlacementStatus FIRM
+set trunk_root     $root
+set trunk_root_net [driven_net $root]
+foreach term $port_loads {
+    $term disconnect
+    $term connect $trunk_root_net
+}
+puts "clock root: [$root getName] at [lmap v [$root getLocation] {expr {$v / double($dbu)}}] um,\
+    [llength $port_loads] port loads moved to its net"
+set trunk_halves {}
 foreach {side first second} {west 0 1 east 2 3} {
     set middle [expr {([dict get $column_x $first] + [dict get $column_x $second]) / 2}]
     set half   [repeater_route $trunk_root_net [list [list $centre_x $spine_y] [list $middle $spine_y]] clock_trunk_$side]
+    lappend trunk_halves [$block findInst clock_trunk_${side}_0]
     foreach column [list $first $second] {
         set end [repeater_route [driven_net $half] \
             [list [list $middle $spine_y] [list [dict get $column_x $column] $spine_y]] clock_trunk_column$column]
@@ -479,6 +535,133 @@ foreach {side first second} {west 0 1 east 2 3} {
         }
     }
 }
+legalize
+
+# ----------------------------------------------------------------------------
+# Core mux copies on the trunk
+# ----------------------------------------------------------------------------
+# The tree builder made one tree over the port net whose only sinks are
+# the clock inputs of the 18 core mux copies, and balanced it with its own
+# delay buffers: on the global route of the first build with the root
+# buffer, the latest top registers' clock ran from the tree's root at
+# x = 316 um east to x = 497 um and back west to a mux copy at x = 274 um,
+# through five of those delay buffers, and reached the registers at
+# 614 ps; the trunk was then delayed by two buffers on each half to meet
+# them. Each core mux copy now takes its clock from the trunk net whose
+# wire passes nearest it along the spine, the earliest of those within
+# tap_slack of the nearest, through a repeater at the trunk that the
+# copies near each other share, and the port net's tree is taken out. In
+# a version with the copies on the trunk nets themselves, the west
+# channel's three copies hung 89 to 121 um of wire on the trunk ahead of
+# lanes 0 and 7, which then came 44 ps after the other lanes on the global
+# route; with a repeater for those three alone, the four copies near
+# x = 273 um on the trunk's first western leg still made that leg 23 ps
+# slower than its eastern twin. The balance below then delays each group
+# at its mux inputs to its target.
+set tap_slack 10.0
+set tap_cluster 30.0
+set tap_repeaters 0
+set trunk_nets {}
+set trunk_cells [list $trunk_root]
+foreach inst [$block getInsts] {
+    if {[string match clock_trunk_* [$inst getName]]} {
+        lappend trunk_cells $inst
+    }
+}
+foreach inst $trunk_cells {
+    set net [driven_net $inst]
+    set xs [list [term_x [$inst findITerm Y]]]
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal] && [[$term getInst] getName] ne "clkbuf_0_clk_core"} {
+            lappend xs [term_x $term]
+        }
+    }
+    dict set trunk_nets [$net getName] [list $net [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+        [late_arrival [$inst getName]/Y clk_core]]
+}
+set port_tree [$block findInst clkbuf_0_clk_core]
+if {$port_tree eq "NULL"} {
+    error "core mux taps: the tree builder's root clkbuf_0_clk_core is missing"
+}
+set choices {}
+foreach inst [$block getInsts] {
+    if {![regexp {u_core_clock_mux\d\.u_select$} [$inst getName]]} continue
+    set term [$inst findITerm A1]
+    set box  [$term getBBox]
+    set x    [expr {[$box xCenter] / double($dbu)}]
+    set y    [expr {[$box yCenter] / double($dbu)}]
+    set reach {}
+    dict for {name entry} $trunk_nets {
+        lassign $entry net low high arrival
+        set along [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0.0)}]
+        lappend reach [list [expr {$along + abs($y - $spine_y)}] $arrival $name]
+    }
+    set nearest [tcl::mathfunc::min {*}[lmap entry $reach {lindex $entry 0}]]
+    set best ""
+    foreach entry $reach {
+        lassign $entry distance arrival name
+        if {$distance > $nearest + $tap_slack} continue
+        if {$best eq "" || $arrival < [lindex $best 1]} {
+            set best $entry
+        }
+    }
+    dict lappend choices [lindex $best 2] [list $x $term]
+    puts [format "core mux tap: %s at x = %.1f um on %s (%.1f um, %.1f ps)" [$inst getName] $x \
+        [lindex $best 2] [lindex $best 0] [lindex $best 1]]
+}
+# The copies on one trunk net within tap_cluster of each other share one
+# repeater at the trunk's point nearest their mean
+set tapped 0
+dict for {name members} $choices {
+    lassign [dict get $trunk_nets $name] net low high
+    set clusters {}
+    set cluster {}
+    foreach member [lsort -real -index 0 $members] {
+        if {[llength $cluster] && [lindex $member 0] - [lindex $cluster end 0] > $tap_cluster} {
+            lappend clusters $cluster
+            set cluster {}
+        }
+        lappend cluster $member
+    }
+    lappend clusters $cluster
+    foreach cluster $clusters {
+        set mean_x [mean [lmap member $cluster {lindex $member 0}]]
+        set tap_x  [expr {min(max($mean_x, $low), $high)}]
+        set repeater [clock_buffer $repeater_master clock_tap_[incr tap_repeaters] $tap_x $spine_y $net]
+        foreach member $cluster {
+            set term [lindex $member 1]
+            set inst [$term getInst]
+            set touch [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $term disconnect
+            $term connect [driven_net $repeater]
+            $inst setDoNotTouch $touch
+            incr tapped
+        }
+        puts [format "core mux tap repeater %s at x = %.1f um on %s: %d copies" [$repeater getName] $tap_x $name [llength $cluster]]
+    }
+}
+# The port net's tree, now without loads
+proc tree_cells {inst} {
+    set cells [list $inst]
+    foreach term [[driven_net $inst] getITerms] {
+        if {[$term isOutputSignal]} continue
+        set load [$term getInst]
+        if {[$load findITerm Y] eq "NULL" || ![string match BUF* [[$load getMaster] getName]]} {
+            error "core mux taps: [$load getName] still hangs on the port net's tree"
+        }
+        lappend cells {*}[tree_cells $load]
+    }
+    return $cells
+}
+set removed 0
+foreach inst [lreverse [tree_cells $port_tree]] {
+    set net [driven_net $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+}
+puts "core mux taps: $tapped mux copies on the trunk through $tap_repeaters repeaters, $removed cells of the port net's tree removed"
 legalize
 
 # ----------------------------------------------------------------------------
@@ -575,10 +758,8 @@ set core_means [core_measure]
 set early_need [expr {max(0.0, [tcl::mathfunc::max {*}[dict values $core_means]] - ($lane_mean + $lane_latency + $top_bias + $late_allowed))}]
 puts [format "lane pins %.1f ps, lane sinks %.1f ps, groups %s" $lane_mean [expr {$lane_mean + $lane_latency}] $core_means]
 if {$early_need > 0} {
-    foreach term [[driven_net $trunk_root] getITerms] {
-        if {![$term isOutputSignal]} {
-            delay_pins [list $term] [expr {int(ceil($early_need / 15.0))}] clock_lane_delay
-        }
+    foreach half $trunk_halves {
+        delay_pins [list [$half findITerm A]] [expr {int(ceil($early_need / 15.0))}] clock_lane_delay
     }
     legalize
     set lane_mean [lane_pin_mean clk_core clk_core]

@@ -126,6 +126,36 @@ set west_end     [tcl::mathfunc::min {*}[lmap box $lane_boxes {$box xMin}]]
 set east_start   [tcl::mathfunc::max {*}[lmap box $lane_boxes {$box xMax}]]
 set site_dbu     [expr {round($site_width * $dbu)}]
 set cut_rows     0
+set kept_root_rows 0
+
+# The clock root's rows: the core clock port stands at the middle of the
+# north edge, in the gap between lanes 6 and 5, and its root buffer beside
+# it (cts.tcl), so that the port's driver sees the buffer's pin and not
+# the 107.6 um of port net down to the spine (run record top_clock_eco:
+# 63.5 ps at SS from a port over lane 6). Rows 2 to 5 from the north edge
+# are kept across that gap; the edge row is left out as on the south
+# edge. A placement blockage keeps them empty until the tree stage.
+set root_rows    4
+set north_boxes  [lmap lane [lane_instances] {
+    if {[lane_number $lane] < 4} continue
+    $lane getBBox
+}]
+set die_middle_dbu [expr {round($die_width / 2 * $dbu)}]
+set root_gap_low   [tcl::mathfunc::max {*}[lmap box $north_boxes {
+    expr {[$box xMax] <= $die_middle_dbu ? [$box xMax] : 0}
+}]]
+set root_gap_high  [tcl::mathfunc::min {*}[lmap box $north_boxes {
+    expr {[$box xMin] >= $die_middle_dbu ? [$box xMin] : 1e12}
+}]]
+set root_x     [expr {int(ceil(double($root_gap_low) / $site_dbu)) * $site_dbu}]
+set root_sites [expr {int(($root_gap_high - $root_x) / $site_dbu)}]
+set row_dbu    [expr {round($row_height * $dbu)}]
+set die_top    [expr {round($die_height * $dbu)}]
+set root_low   [expr {$die_top - (1 + $root_rows) * $row_dbu}]
+set root_high  [expr {$die_top - $row_dbu}]
+if {$root_sites < 20} {
+    error "the central north gap holds $root_sites sites, too few for the clock root"
+}
 foreach row [$block getRows] {
     set y      [lindex [$row getOrigin] 1]
     set height [[$row getSite] getHeight]
@@ -138,12 +168,27 @@ foreach row [$block getRows] {
     set east_sites [expr {int(([[$block getDieArea] xMax] - $east_x) / $site_dbu)}]
     odb::dbRow_create $block ${name}_west $site 0 $y $orient HORIZONTAL [expr {$west_end / $site_dbu}] $site_dbu
     odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_dbu
+    if {$y >= $root_low && $y + $height <= $root_high} {
+        odb::dbRow_create $block ${name}_root $site $root_x $y $orient HORIZONTAL $root_sites $site_dbu
+        incr kept_root_rows
+    }
     incr cut_rows
 }
 puts "rows cut back to the edge channels: $cut_rows"
-
+if {$kept_root_rows != $root_rows} {
+    error "clock root rows: $kept_root_rows made, $root_rows planned"
+}
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25 \
     -halo_width_x 0 -halo_width_y 0
+
+# The clock root's rows are blocked inside their end caps, which the
+# legalizer's check wants on rows it may use
+set cap_width [expr {[[[ord::get_db] findMaster $tap_cell] getWidth] / double($dbu)}]
+set root_box  [list [expr {$root_x / double($dbu) + $cap_width}] [expr {$root_low / double($dbu)}] \
+    [expr {($root_x + $root_sites * $site_dbu) / double($dbu) - $cap_width}] [expr {$root_high / double($dbu)}]]
+create_blockage -region $root_box
+puts [format "clock root rows: %d rows of %d sites at x = %.3f um, y = %.3f to %.3f um, blocked until the tree stage" \
+    $root_rows $root_sites [expr {$root_x / double($dbu)}] [lindex $root_box 1] [lindex $root_box 3]]
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -210,8 +255,14 @@ foreach lane [lane_instances] {
     }
 }
 
-# Coverage and the core clock, centred on the north edge
-set north_pins [get_ports {cov_* clk_core rst_core_n}]
+# The core clock at the middle of the north edge, over the gap beside its
+# root rows; coverage and the core reset centred around it
+set clock_track [place_m7_edge_pin clk_core top $die_middle]
+if {$clock_track * $dbu < $root_gap_low || $clock_track * $dbu > $root_gap_high} {
+    error "clk_core stands at x = $clock_track um, outside the gap of its root rows"
+}
+puts [format "clk_core at x = %.3f um on the north edge" $clock_track]
+set north_pins [get_ports {cov_* rst_core_n}]
 place_edge_pins $north_pins top {*}[centred_span $die_middle $north_pins] M7
 
 # Test controls and the top's own chains, centred on the south edge
