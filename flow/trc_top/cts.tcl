@@ -514,6 +514,21 @@ set root [clock_buffer $repeater_master clock_root \
 $root setOrient [$root_row getOrient]
 $root setLocation $root_x $root_y
 $root setPlacementStatus FIRM
+# The rest of the root rows stays blocked, so that no later cell stands
+# there: in the first route of this build a hold buffer of this stage's
+# repair took a site beside the port of cov_tdata[73], and the global
+# router gave that port's net a guide on M8, which the detailed router
+# refused (DRT-0155)
+set root_cell [list $root_x $root_y [expr {$root_x + [$repeater_master getWidth]}] \
+    [expr {$root_y + [$repeater_master getHeight]}]]
+lassign $root_cell cell_x0 cell_y0 cell_x1 cell_y1
+foreach box [list [list $root_x0 $root_y0 $cell_x0 $root_y1] [list $cell_x1 $root_y0 $root_x1 $root_y1] \
+                  [list $cell_x0 $root_y0 $cell_x1 $cell_y0] [list $cell_x0 $cell_y1 $cell_x1 $root_y1]] {
+    lassign $box x0 y0 x1 y1
+    if {$x1 > $x0 && $y1 > $y0} {
+        odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+    }
+}
 set trunk_root     $root
 set trunk_root_net [driven_net $root]
 foreach term $port_loads {
@@ -988,7 +1003,10 @@ report_top_corners $report_dir/cts_built_corners.txt
 # ----------------------------------------------------------------------------
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 8
-detailed_placement
+# Hold buffers of the coverage ports stand at their ports on the north
+# edge, where the nearest rows left open are 60 um down the gaps, beyond
+# the legalizer's default reach (as for the port buffers in place.tcl)
+detailed_placement -max_displacement {500 150}
 optimize_mirroring
 check_placement -verbose
 
