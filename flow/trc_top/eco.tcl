@@ -122,18 +122,30 @@ proc master_snapshot {} {
 # driver, the port, where no row is, and legalization then took it to the
 # nearest channel, up to 92 um aside. Each new cell over a lane, or between
 # a lane and the die edge, goes to the lane's spine edge first, at the same
-# x, where the net's loads are.
+# x, where the net's loads are. So does a new cell in the outer end of a gap
+# between lanes, where no row is or the rows are blocked: with the core
+# clock port over the gap between lanes 6 and 5 and the rows beside it
+# blocked, two hold buffers of coverage ports there lay 60 um from the
+# nearest open row, beyond the legalizer's reach (run record
+# top_root_rebuild).
 proc move_off_lanes {masters} {
     set block [ord::get_db_block]
     set die   [$block getDieArea]
     set middle [expr {([$die yMin] + [$die yMax]) / 2}]
     set spans [lmap lane [lane_instances] {$lane getBBox}]
+    set west  [tcl::mathfunc::min {*}[lmap span $spans {$span xMin}]]
+    set east  [tcl::mathfunc::max {*}[lmap span $spans {$span xMax}]]
+    set south_top    [tcl::mathfunc::max {*}[lmap span $spans {expr {[$span yMax] < $middle ? [$span yMax] : 0}}]]
+    set north_bottom [tcl::mathfunc::min {*}[lmap span $spans {expr {[$span yMin] > $middle ? [$span yMin] : [$die yMax]}}]]
+    set rows [lmap row [$block getRows] {$row getBBox}]
+    set blocked [lmap blockage [$block getBlockages] {$blockage getBBox}]
     set moved 0
     foreach inst [$block getInsts] {
         if {[dict exists $masters [$inst getName]]} continue
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set done 0
         foreach span $spans {
             if {$x <= [$span xMin] || $x >= [$span xMax]} continue
             if {[$span yMax] < $middle && $y < [$span yMax]} {
@@ -143,9 +155,29 @@ proc move_off_lanes {masters} {
             } else {
                 continue
             }
-            incr moved
+            set done 1
             break
         }
+        if {!$done && $x > $west && $x < $east && ($y < $south_top || $y > $north_bottom)} {
+            set on_row 0
+            foreach row $rows {
+                if {$x >= [$row xMin] && $x <= [$row xMax] && $y >= [$row yMin] && $y <= [$row yMax]} {
+                    set on_row 1
+                    break
+                }
+            }
+            foreach area $blocked {
+                if {$x >= [$area xMin] && $x <= [$area xMax] && $y >= [$area yMin] && $y <= [$area yMax]} {
+                    set on_row 0
+                    break
+                }
+            }
+            if {!$on_row} {
+                $inst setLocation [$box xMin] [expr {$y < $middle ? $south_top : $north_bottom - [$box getDY]}]
+                set done 1
+            }
+        }
+        incr moved $done
     }
     return $moved
 }
