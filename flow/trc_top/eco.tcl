@@ -298,8 +298,25 @@ proc guarded_setup_repair {args} {
     guard 0
     if {$failed} {
         puts "ECO (recover) guarded setup repair stopped ($message); repeated without the guard"
+        if {[string match *GRT-022* $message]} {
+            # The incremental global route's edge usage wrapped below zero
+            # (usage=65535 on one spine edge in the build of run record
+            # top_root_rebuild), and every later repair on that edge stopped
+            # the same way: the whole design is routed globally again first
+            reset_global_route
+        }
         repair_timing -setup {*}$args
     }
+}
+proc reset_global_route {} {
+    global incremental_bounds
+    if {[catch {global_route -end_incremental {*}$incremental_bounds} message]} {
+        puts "ECO (recover) incremental global route not ended ($message)"
+    }
+    global_route {*}$incremental_bounds
+    estimate_parasitics -global_routing
+    global_route -start_incremental {*}$incremental_bounds
+    puts "ECO (recover) whole design routed globally again"
 }
 
 set masters [master_snapshot]
