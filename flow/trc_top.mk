@@ -156,8 +156,20 @@ $(TOP_DIR)/6_4_eco_shift.odb: $(TOP_DIR)/6_4_eco_shift.stamp $(TOP_DIR)/6_3_eco.
 $(TOP_DIR)/6_4_eco_recover.stamp: $(TOP_DIR)/6_4_eco_shift.stamp FORCE
 	$(call content_stamp,$@,$(TOP_DIR)/6_4_eco_shift.stamp)
 
+# A guarded setup repair that stops on the incremental global route's edge
+# usage asks for a new session without the guard (eco.tcl)
 $(TOP_DIR)/6_4_eco_recover.odb: $(TOP_DIR)/6_4_eco_recover.stamp $(TOP_DIR)/6_4_eco_shift.odb
-	$(call top_openroad,eco,ECO_MODE=recover,_recover)
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	@echo "top eco: $(TOP_SCRIPTS)/eco.tcl (recover)"
+	@start=$$(date +%s); log=$(TOP_LOGS)/eco_recover.log; \
+	if ! $(TOP_ENV) ECO_MODE=recover $(OPENROAD) -no_init -no_splash -exit $(TOP_SCRIPTS)/eco.tcl > $$log 2>&1; then \
+	    if ! grep -q "the pass is to run again without the guard" $$log; then tail -20 $$log; exit 1; fi; \
+	    mv $$log $(TOP_LOGS)/eco_recover_guarded.log; \
+	    echo "top eco_recover: the guarded setup repair stopped on the global route; again without the guard"; \
+	    $(TOP_ENV) ECO_MODE=recover ECO_RECOVER_UNGUARDED=1 $(OPENROAD) -no_init -no_splash -exit \
+	        $(TOP_SCRIPTS)/eco.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	fi; \
+	echo "top eco_recover: $$(( $$(date +%s) - start )) s"
 
 # Detailed route of every pass's changes
 $(TOP_DIR)/6_5_eco_route.stamp: $(TOP_DIR)/6_4_eco_recover.stamp FORCE

@@ -292,31 +292,30 @@ proc guard {on} {
         $inst setDoNotTouch $on
     }
 }
+# A guarded repair that stops on the incremental global route's edge usage
+# (GRT-0228: usage=65535, below zero, on one spine edge in the build of run
+# record top_root_rebuild, on the repair's first move) leaves the router's
+# state so that every later repair on that edge stops too, and a global
+# route of the whole design in the same session then failed an assertion.
+# The pass then stops, and make runs it again in a new session without the
+# guard (ECO_RECOVER_UNGUARDED), where the same repair had passed.
+set unguarded [info exists ::env(ECO_RECOVER_UNGUARDED)]
 proc guarded_setup_repair {args} {
+    if {$::unguarded} {
+        puts "ECO (recover) setup repair without the guard (ECO_RECOVER_UNGUARDED)"
+        repair_timing -setup {*}$args
+        return
+    }
     guard 1
     set failed [catch {repair_timing -setup {*}$args} message]
     guard 0
     if {$failed} {
-        puts "ECO (recover) guarded setup repair stopped ($message); repeated without the guard"
         if {[string match *GRT-022* $message]} {
-            # The incremental global route's edge usage wrapped below zero
-            # (usage=65535 on one spine edge in the build of run record
-            # top_root_rebuild), and every later repair on that edge stopped
-            # the same way: the whole design is routed globally again first
-            reset_global_route
+            error "ECO (recover) guarded setup repair stopped on the incremental global route ($message): the pass is to run again without the guard"
         }
+        puts "ECO (recover) guarded setup repair stopped ($message); repeated without the guard"
         repair_timing -setup {*}$args
     }
-}
-proc reset_global_route {} {
-    global incremental_bounds
-    if {[catch {global_route -end_incremental {*}$incremental_bounds} message]} {
-        puts "ECO (recover) incremental global route not ended ($message)"
-    }
-    global_route {*}$incremental_bounds
-    estimate_parasitics -global_routing
-    global_route -start_incremental {*}$incremental_bounds
-    puts "ECO (recover) whole design routed globally again"
 }
 
 set masters [master_snapshot]
