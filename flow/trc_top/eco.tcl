@@ -302,7 +302,12 @@ proc guard {on} {
 set unguarded [info exists ::env(ECO_RECOVER_UNGUARDED)]
 proc guarded_setup_repair {args} {
     if {$::unguarded} {
-        puts "ECO (recover) setup repair without the guard (ECO_RECOVER_UNGUARDED)"
+        # Without buffer removal too: in that build the unguarded repair's
+        # first move stopped the same way in a new session
+        if {"-skip_buffer_removal" ni $args} {
+            lappend args -skip_buffer_removal
+        }
+        puts "ECO (recover) setup repair without the guard (ECO_RECOVER_UNGUARDED): repair_timing -setup $args"
         repair_timing -setup {*}$args
         return
     }
@@ -357,6 +362,13 @@ if {$mode eq "func"} {
     # left 609 shift-mode hold misses at FF, worst -34.5 ps.
     set setup_margin 0
     repair_design -slew_margin 20 -cap_margin 10
+    # The design rule repair's changes are routed before the setup repair:
+    # in the build of run record top_root_rebuild the setup repair's first
+    # move after them stopped on the incremental route (GRT-0228), guarded
+    # or not
+    global_route -end_incremental {*}$incremental_bounds
+    estimate_parasitics -global_routing
+    global_route -start_incremental {*}$incremental_bounds
     guarded_setup_repair -setup_margin $setup_margin -repair_tns 100
     # The buffer removal can leave a driver with a load too large for its
     # slew: 24 pins read over 0.32 ns at SS after run record
