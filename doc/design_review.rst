@@ -335,7 +335,13 @@ R13      Open. Met on placement parasitics after the top's tree of commit
          (63.5 ps) that stands over lane 6 instead of the channel at the
          middle of the north edge, and the lane's own share is 288.2 ps
          against 268 ps; the trunk rerouted on M5 to M7 came 2 to 3 ps
-         later (a probe in the same record).
+         later (a probe in the same record). The top built again from
+         its floorplan with the port at the middle of the north edge, a
+         root buffer beside it and the core mux copies on the trunk
+         (commits 3a4c163 to bf0e3e8) reads 554.0 ps and a flat skew of
+         101.8 ps on its global route, against 615.7 ps and 113.4 ps on
+         the build before's; its final is not built yet (run record
+         top_root_rebuild).
 R15, N2  The top's global routes of commit 261eaa6 and of the build of
          62c4e30 have no overflowing gcell and their detailed routes end
          with no violation, after the edge pins

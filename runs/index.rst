@@ -71,4 +71,10 @@ top clock ECO, 1st      \       sign-off stopped  \        \          -4.0   0  
 top clock ECO, 2nd      \       SIGNOFF FAIL      +5.1     0          -0.03  0        0     6,025         top_clock_eco
 top clock ECO, 3rd      7e878c9 SIGNOFF OPEN      +5.1     0          +1.6   0        0     6,027         top_clock_eco
 top trunk on M5-M7      \       route probe       \        \          \      \        0     \             top_clock_eco
+top root (A)            \       GRT               -19.8    -796.2     \      0        \     \             top_root_rebuild
+top root (B)            \       GRT               \        \          \      0        \     \             top_root_rebuild
+top root (C)            3a4c163 GRT, route failed -14.5    -119.0     \      0        \     \             top_root_rebuild
+top root (D)            def77b9 GRT               -1.7     -1.7       -41.7  0        \     \             top_root_rebuild
+top root (D)            def77b9 route             \        \          \      \        0     \             top_root_rebuild
+top root (D) ECO        bf0e3e8 recover estimate  +0.8     0          \      \        \     \             top_root_rebuild
 ======================= ======= ================= ======== ========== ====== ======== ===== ============= ====================

@@ -69,6 +69,20 @@ The gate-level shift simulation found a design fault, review finding N7,
 which commit 112fd1f fixes; the shift simulation then passes at both
 levels (records `shift_sim`, `top_clock_eco`).
 
+**A rebuild of the top is in progress.** The flow at this commit (commits
+3a4c163 to bf0e3e8, record `top_root_rebuild`) builds the top again from
+its floorplan: `clk_core` stands at the middle of the north edge, over the
+gap between lanes 6 and 5, with a root buffer beside it in four rows kept
+for it, the trunk starts at the spine's centre, and the core mux copies
+take their clock from the trunk through six shared repeaters instead of
+the tree builder's tree over the port net. On its global route flat
+insertion reads 554.0 ps against 615.7 ps on the global route of the build
+before (whose final read 624.1 ps), with no overflow and setup -1.7 ps.
+Its detailed route ends with no violation and its ECO's func, shift and
+recover passes end; at this commit it is in the ECO route, and its later
+stages, its final and its sign-off are not built. The figures below come
+from the clock ECO's final until that build has its own.
+
 **RTL freeze** is declared at commit 112fd1f, with the lane outline of
 166.482 x 105.840 um and the die outline of 725.328 x 223.830 um. A later RTL
 change needs a reason from a report, a review or a failing test. The lane's
@@ -79,7 +93,9 @@ its tree rebuild (flow of ba6d89a up to the recover pass, c42b4ad for that
 pass and 4956aa3 from the ECO route to the threshold pass, record
 `top_tree_rebuild`), the post-route ECO of dd4dc67 on it (record
 `top_post_eco`) and the clock ECO of 7e878c9 on that (record
-`top_clock_eco`), unless a row names another. Each names its run: a bench run (`+test=NAME`),
+`top_clock_eco`), unless a row names another; the flow at this commit
+differs from those in the top's floorplan, tree stage and ECO (record
+`top_root_rebuild`). Each names its run: a bench run (`+test=NAME`),
 a `signoff run`, a record in `runs/`, or one of the project's own checks.
 
 | target | limit | measured | run | state |
@@ -94,11 +110,11 @@ a `signoff run`, a record in `runs/`, or one of the project's own checks.
 | lane static IR | 0.4% at the workload's power | 0.239% VDD, 0.272% VSS | `signoff run` on the rebuild of 04dce42 | met |
 | lane insertion and skew shares | 255 ps (268 ps derated), 50 ps | 301.6 ps derated late at SS, skew 34.0 ps (rebuild of 0b7fa23) | `lane_eco` | insertion share missed, skew met |
 | top trunk, placement parasitics | 280 ps (294 ps derated), lanes within 20 ps | 276.2 to 277.8 ps, 1.7 ps apart after the tree (commit 89b1c34) | `top_global_route` | met on placement parasitics only |
-| flat insertion and skew | 595 ps and 100 ps | 624.1 ps and 93.8 ps at SS, flat, on the final of the clock ECO (631.8 ps and 101.6 ps before it, on the post-route ECO's final); earlier finals 631.8 ps and 101.5 ps (tree rebuild), 620.9 ps and 87.0 ps (build A), 618.4 ps (the best), 625.1 ps, 640.1 ps (no ECO) | `make clock-insertion` (`top_clock_eco`, `top_post_eco`, `top_tree_rebuild`, `top_eco_recover`, `top_eco_route`, `top_eco`, `top_closure`) | skew met; insertion open on seven finals (pending, see open items) |
+| flat insertion and skew | 595 ps and 100 ps | 624.1 ps and 93.8 ps at SS, flat, on the final of the clock ECO (631.8 ps and 101.6 ps before it, on the post-route ECO's final); earlier finals 631.8 ps and 101.5 ps (tree rebuild), 620.9 ps and 87.0 ps (build A), 618.4 ps (the best), 625.1 ps, 640.1 ps (no ECO) | `make clock-insertion` (`top_clock_eco`, `top_post_eco`, `top_tree_rebuild`, `top_eco_recover`, `top_eco_route`, `top_eco`, `top_closure`); the rebuild's global route reads 554.0 ps (`global_route_clock.txt`, `top_root_rebuild`) | skew met; insertion open on seven finals, the rebuild's final not built (see open items) |
 | top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | 323.2 ps to a lane pin, pins 19.2 ps apart, flat on the final of the clock ECO, as on the post-route ECO's and the tree rebuild's (314.7 ps on build A); a probe with the trunk rerouted on M5 to M7 read its lane pins 2 to 3 ps later | `make clock-insertion` (`top_clock_eco`) | spread met, trunk open |
 | top routing | no overflow, no router violation | no overflowing gcell; detailed route with no violation; the ECO route left 3 M4 shorts to supply via stacks after 20 iterations, which the ECO's repair removed and its check reads gone; the post-route ECO's two routes of 101 and 5 new cells and the clock ECO's route of 34 new cells end with no violation; DRC and LVS pass in sign-off | `top_tree_rebuild`, `top_post_eco`, `top_clock_eco`, `signoff run` | met |
 | top sign-off, flat timing | SIGNOFF PASS, no negative slack | sign-off: SIGNOFF OPEN, 28 passed, ir open; slack passes in every mode and corner (setup +5.1 ps at SS, hold +6.9 ps func and +1.6 ps shift at FF); flat: func and capture setup +5.1 ps SS, hold +29.1 ps SS and +7.0 ps FF; shift-mode setup +486.7 ps and hold +29.1 ps at SS, hold +5.7 ps at FF (-3.4 ps before the clock ECO) | `signoff run`, `make flat-timing-*` (`top_clock_eco`) | open: ir (`tool:` row); flat timing met |
-| scan chains | at most 300 flops, within 10%, no phase over 30% | 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `make check-chains-top` (both levels) on the final databases (`top_clock_eco`; the map of `top_tree_rebuild`'s placement) | met |
+| scan chains | at most 300 flops, within 10%, no phase over 30% | 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `make check-chains-top` (both levels) on the final databases (`top_clock_eco`; the map of `top_tree_rebuild`'s placement); the committed map is now the rebuild's (`top_root_rebuild`), whose floorplan check reads 36 top chains of at most 237 flops and phases at 24.8% to 25.2%, not yet checked on a final | met on the build before |
 | shift simulation | every chain shifts, capture between loads | PASS at both levels: 164 chains, no unknown on `scan_out` after the first load | `make shift-sim-top` on the final netlists of the clock ECO (`top_clock_eco`); the lane in `shift_sim` | met |
 | `scan_en` multicycle of the flow constraints | a proof or a bench assertion | asserted by the shift bench at both levels, and seen failing with `clk_core` running through a shift | `shift_sim` | met |
 | SLVT share | at most 28% | lane 9.29%, top 6.45%, flat 8.96% of cells | `make slvt-share` on the final databases (`top_clock_eco`) | met |
@@ -136,7 +152,7 @@ database and reruns only when the content of its inputs changes.
 | `make lane-final lane-abstract` | lane synthesis through placement, scan, clock tree, global and detailed routing, the ECO stage, fill and GDS, then its abstract and SS, TT and FF timing views |
 | `make lane-handoff` | the lane's GDS, LEF, Liberty, netlist, SPEF and resolved SDC of each mode in `build/handoff/trc_lane` |
 | `make top-cts` | top synthesis, floorplan, power grid, placement, scan and clock trees |
-| `make top-final top-handoff` | the top's global and detailed routing, the ECO's func, shift and recover passes, its whole route, the repair of the route's last violations, the threshold pass, two rounds of the post-route ECO and the clock ECO (new cells routed in the existing wiring), fill, merged GDS and hand-off views; `TOP_FINAL_SOURCE=6_8_eco_post` builds the final from the post-route ECO, `6_7_eco_vt` from the threshold pass, `6_2_route` from the routed database without ECO |
+| `make top-final top-handoff` | the top's global and detailed routing, the ECO's func, shift and recover passes, its whole route, the repair of the route's last violations, the threshold pass, two rounds of the post-route ECO and the clock ECO (new cells routed in the existing wiring), fill, merged GDS and hand-off views (the recover pass runs again without its guard when its setup repair stops on the global route); `TOP_FINAL_SOURCE=6_8_eco_post` builds the final from the post-route ECO, `6_7_eco_vt` from the threshold pass, `6_2_route` from the routed database without ECO |
 | `make ir-lane ir-top ir-flat` | static IR of both workloads at each level, with maps |
 | `make flat-timing clock-insertion slvt-share` | the project's own flat timing, flat insertion and skew, and SLVT share checks |
 | `make check-chains-lane check-chains-top shift-sim-lane shift-sim-top` | the chain map check and the gate-level shift simulation |
@@ -159,7 +175,10 @@ Every miss of a check that runs stands in `signoff/pending` with its figure.
 Beyond those, the following are open:
 
 - flat insertion, pending after three different attempts on the routed
-  top: 624.1 ps against 595 ps on the clock ECO's final, the best being
+  top, with a fourth, the rebuild with the clock root at the middle of
+  the north edge and the core mux copies on the trunk (record
+  `top_root_rebuild`), built to its ECO route (554.0 ps on its global
+  route; its final not built). The three: 624.1 ps against 595 ps on the clock ECO's final, the best being
   618.4 ps (the whole ECO route's final, record `top_eco_route`). The
   attempts: the ECO's clock balance on the routed arrivals (record
   `top_eco`), the tree rebuild (leaves centred without their dummy loads,
@@ -186,6 +205,13 @@ Beyond those, the following are open:
   `g_tap[1].u_tap_fifo.read_gray[3]_reg`) sits behind a leaf delay whose
   bypass would take the shift-mode hold of the 49 registers beside it
   (0.3 ps at FF) under the floor;
+- the rebuild's ECO recover pass: its setup repair stopped on its first
+  move in the incremental global route (`GRT-0228`, an edge usage below
+  zero on the spine at x = 301 um), guarded or not, and ends only without
+  the guard and without buffer removal, which make now runs in a second
+  session; the shift-mode hold paths that the guard kept are then free to
+  the setup repair, and the post-route ECO's shift step is what repairs
+  them. The cause in the router is not found;
 - the tap 5 read path (read pointer through the read mux to
   `middle_data`) was the worst setup path at the global route of the
   last three builds, from region 0 to region 1 below different mux
