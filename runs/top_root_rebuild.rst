@@ -184,8 +184,41 @@ ECO recover pass
     the recover pass may take shift-mode hold below the shift pass's
     margin; the post-route ECO's shift step repairs that at FF.
 
-ECO route
-    Started from the recover pass's guides.
+ECO route (3,428 s)
+    From the recover pass's guides; no violation left after it
+    (``eco_route_drc.rpt``), so the repair of the route's last violations
+    found no marker (29 s) and its check none (65 s).
+
+Flat clock insertion on the ECO route (a reading, not a stage)
+    The check of ``make clock-insertion`` run on the repaired ECO route
+    (``scripts/clock_insertion.tcl`` with ``TOP_NETLIST`` set to a netlist
+    written from ``6_6_eco_drc.odb`` and ``TOP_SPEF`` to
+    ``6_6_eco_drc.spef``; SS, func, 5% late derate) reads as follows.
+
+    =====================================  ========  ========
+    figure                                 value ps  limit ps
+    =====================================  ========  ========
+    insertion delay, port to any sink      586.0     595.0
+    skew between any two sinks             92.0      100.0
+    top trunk, port to a lane pin          269.7     294.0
+    lane, pin to a sink                    288.1     268.0
+    skew inside a lane                     35.6      50.0
+    mismatch between lane pins             22.8      20.0
+    top registers against mean lane sink   59.9      30.0
+    =====================================  ========  ========
+
+    The latest sink is a top register (586.0 ps; the top's registers
+    arrive at 494.0 to 586.0 ps, mean 523.6 ps); the lanes' latest are
+    557.5 ps in lanes 1 and 6, whose pins come 22.8 ps after those of
+    lanes 3 and 4 behind the column delay that the func pass's clock
+    balance put on column 1. The build before read 624.1 ps and 93.8 ps on
+    its final. The threshold pass, the post-route ECO, the clock ECO and
+    the final follow and may move these figures; the check on the final
+    is what counts.
+
+At landing the make was in the threshold pass; the stages after it, the
+final, the hand-off views, the own checks and sign-off of this build are
+not run.
 
 6 Sign-off tool row tried again
 -------------------------------
