@@ -340,8 +340,9 @@ R13      Open. Met on placement parasitics after the top's tree of commit
          root buffer beside it and the core mux copies on the trunk
          (commits 3a4c163 to bf0e3e8) reads 554.0 ps and a flat skew of
          101.8 ps on its global route, against 615.7 ps and 113.4 ps on
-         the build before's, and 586.0 ps and 92.0 ps on its repaired
-         ECO route; its final is not built yet (run record
+         the build before's, 586.0 ps and 92.0 ps on its repaired ECO
+         route and 571.2 ps and 77.2 ps on its final, where both meet
+         their limits; that final's sign-off is not run yet (run record
          top_root_rebuild).
 R15, N2  The top's global routes of commit 261eaa6 and of the build of
          62c4e30 have no overflowing gcell and their detailed routes end

@@ -216,11 +216,45 @@ Flat clock insertion on the ECO route (a reading, not a stage)
     the final follow and may move these figures; the check on the final
     is what counts.
 
-At landing the make was in the threshold pass; the stages after it, the
-final, the hand-off views, the own checks and sign-off of this build are
-not run.
+Threshold pass, post-route ECO and clock ECO
+    The make went on through the threshold pass, the post-route ECO's two
+    rounds (the first routed again twice, each time with the net of a pin
+    that the router found without an access point) and the clock ECO (4
+    swaps, 25 delay buffers, no bypass, no router violation;
+    ``eco_clock.txt``, whose first line still names the source database
+    by a handle), then the final and the merged GDS (``make top-final``,
+    rc 0).
 
-6 Sign-off tool row tried again
+6 Flat clock insertion on the final
+-----------------------------------
+
+``scripts/clock_insertion.tcl`` on this build's final (``6_final.v``,
+``6_final.spef``; the lane of 04dce42), SS, func, 5% late derate: the
+check's binding figures pass.
+
+=====================================  ========  ========  =======
+figure                                 value ps  limit ps  verdict
+=====================================  ========  ========  =======
+insertion delay, port to any sink      571.2     595.0     PASS
+skew between any two sinks             77.2      100.0     PASS
+top trunk, port to a lane pin          269.7     294.0     PASS
+lane, pin to a sink                    288.1     268.0     WARN
+skew inside a lane                     35.6      50.0      PASS
+mismatch between lane pins             22.8      20.0      WARN
+top registers against mean lane sink   45.1      30.0      WARN
+=====================================  ========  ========  =======
+
+The top's registers arrive at 494.0 to 571.2 ps (mean 523.2 ps), the
+lanes' at 499.2 to 557.5 ps. The build before's final read 624.1 ps and
+93.8 ps. The three WARN rows are the clock plan's shares, not limits of
+the specification: the lane's own tree is as signed off, and column 1's
+lane pins come 22.8 ps after those of columns 0, 2 and 3 behind the func
+pass's column delay.
+
+Not run on this final: ``signoff run``, the hand-off views, flat timing,
+the SLVT share, IR, the chain check and the shift simulation.
+
+7 Sign-off tool row tried again
 -------------------------------
 
 ``signoff run signoff/trc_top.toml --only ir`` (signoff 1.6d) on the

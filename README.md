@@ -81,10 +81,13 @@ before (whose final read 624.1 ps), with no overflow and setup -1.7 ps.
 Its detailed route and its ECO route end with no violation, and on the
 repaired ECO route (`6_6_eco_drc`, extracted) the project's flat clock
 insertion check reads 586.0 ps against 595 ps, flat skew 92.0 ps and the
-trunk 269.7 ps against 294 ps (a reading of the check on that stage). At
-this commit the build is in the threshold pass; its post-route ECO, clock
-ECO, final, own checks and sign-off are not built, and the figures below
-come from the clock ECO's final until that build has its own.
+trunk 269.7 ps against 294 ps (a reading of the check on that stage).
+The build then went through the post-route ECO and the clock ECO to its
+final, on which `scripts/clock_insertion.tcl` reads flat insertion 571.2 ps
+against 595 ps and flat skew 77.2 ps against 100 ps (both pass). Its
+`signoff run`, hand-off views and other own checks are not run yet, so the
+figures below come from the clock ECO's final of 7e878c9's flow until that
+build has its own.
 
 **RTL freeze** is declared at commit 112fd1f, with the lane outline of
 166.482 x 105.840 um and the die outline of 725.328 x 223.830 um. A later RTL
@@ -113,7 +116,7 @@ a `signoff run`, a record in `runs/`, or one of the project's own checks.
 | lane static IR | 0.4% at the workload's power | 0.239% VDD, 0.272% VSS | `signoff run` on the rebuild of 04dce42 | met |
 | lane insertion and skew shares | 255 ps (268 ps derated), 50 ps | 301.6 ps derated late at SS, skew 34.0 ps (rebuild of 0b7fa23) | `lane_eco` | insertion share missed, skew met |
 | top trunk, placement parasitics | 280 ps (294 ps derated), lanes within 20 ps | 276.2 to 277.8 ps, 1.7 ps apart after the tree (commit 89b1c34) | `top_global_route` | met on placement parasitics only |
-| flat insertion and skew | 595 ps and 100 ps | 624.1 ps and 93.8 ps at SS, flat, on the final of the clock ECO (631.8 ps and 101.6 ps before it, on the post-route ECO's final); earlier finals 631.8 ps and 101.5 ps (tree rebuild), 620.9 ps and 87.0 ps (build A), 618.4 ps (the best), 625.1 ps, 640.1 ps (no ECO) | `make clock-insertion` (`top_clock_eco`, `top_post_eco`, `top_tree_rebuild`, `top_eco_recover`, `top_eco_route`, `top_eco`, `top_closure`); the rebuild reads 554.0 ps on its global route and 586.0 ps and 92.0 ps on its repaired ECO route (`top_root_rebuild`) | skew met; insertion open on seven finals, met on the rebuild's ECO route, whose final is not built (see open items) |
+| flat insertion and skew | 595 ps and 100 ps | 624.1 ps and 93.8 ps at SS, flat, on the final of the clock ECO (631.8 ps and 101.6 ps before it, on the post-route ECO's final); earlier finals 631.8 ps and 101.5 ps (tree rebuild), 620.9 ps and 87.0 ps (build A), 618.4 ps (the best), 625.1 ps, 640.1 ps (no ECO) | `make clock-insertion` (`top_clock_eco`, `top_post_eco`, `top_tree_rebuild`, `top_eco_recover`, `top_eco_route`, `top_eco`, `top_closure`); the rebuild reads 554.0 ps on its global route, 586.0 ps and 92.0 ps on its repaired ECO route and 571.2 ps and 77.2 ps on its final (`top_root_rebuild`) | met on the rebuild's final, whose sign-off is not run; open on the seven finals before (see open items) |
 | top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | 323.2 ps to a lane pin, pins 19.2 ps apart, flat on the final of the clock ECO, as on the post-route ECO's and the tree rebuild's (314.7 ps on build A); a probe with the trunk rerouted on M5 to M7 read its lane pins 2 to 3 ps later | `make clock-insertion` (`top_clock_eco`) | spread met, trunk open |
 | top routing | no overflow, no router violation | no overflowing gcell; detailed route with no violation; the ECO route left 3 M4 shorts to supply via stacks after 20 iterations, which the ECO's repair removed and its check reads gone; the post-route ECO's two routes of 101 and 5 new cells and the clock ECO's route of 34 new cells end with no violation; DRC and LVS pass in sign-off | `top_tree_rebuild`, `top_post_eco`, `top_clock_eco`, `signoff run` | met |
 | top sign-off, flat timing | SIGNOFF PASS, no negative slack | sign-off: SIGNOFF OPEN, 28 passed, ir open; slack passes in every mode and corner (setup +5.1 ps at SS, hold +6.9 ps func and +1.6 ps shift at FF); flat: func and capture setup +5.1 ps SS, hold +29.1 ps SS and +7.0 ps FF; shift-mode setup +486.7 ps and hold +29.1 ps at SS, hold +5.7 ps at FF (-3.4 ps before the clock ECO) | `signoff run`, `make flat-timing-*` (`top_clock_eco`) | open: ir (`tool:` row); flat timing met |
@@ -180,9 +183,9 @@ Beyond those, the following are open:
 - flat insertion, pending after three different attempts on the routed
   top, with a fourth, the rebuild with the clock root at the middle of
   the north edge and the core mux copies on the trunk (record
-  `top_root_rebuild`), built through its ECO route (554.0 ps on its
-  global route, 586.0 ps on the repaired ECO route; its final not built).
-  The three: 624.1 ps against 595 ps on the clock ECO's final, the best being
+  `top_root_rebuild`), whose final reads 571.2 ps (skew 77.2 ps); that
+  build's sign-off and other own checks are not run, so the item stays
+  open until they are. The three: 624.1 ps against 595 ps on the clock ECO's final, the best being
   618.4 ps (the whole ECO route's final, record `top_eco_route`). The
   attempts: the ECO's clock balance on the routed arrivals (record
   `top_eco`), the tree rebuild (leaves centred without their dummy loads,
