@@ -78,5 +78,5 @@ top root (D)            def77b9 GRT               -1.7     -1.7       -41.7  0  
 top root (D)            def77b9 route             \        \          \      \        0     \             top_root_rebuild
 top root (D) ECO        bf0e3e8 recover estimate  +0.8     0          \      \        \     \             top_root_rebuild
 top root (D) ECO        bf0e3e8 ECO route, repair \        \          \      \        0     \             top_root_rebuild
-top root (D) final      74bb728 final, clock chk  \        \          \      \        0     \             top_root_rebuild
+top root (D) final      bf0e3e8 final, clock chk  \        \          \      \        0     \             top_root_rebuild
 ======================= ======= ================= ======== ========== ====== ======== ===== ============= ====================
