@@ -254,3 +254,40 @@ M6, its twin ``clock_trunk_east_0_net`` 77.5 um on M4, 26.2 um on M5,
 40.5 um on M6 and 6.8 um on M7. The trunk's layers are left to the
 global router within the clock layer range; holding the trunk to the
 upper layers is the change this reading points to, not yet made.
+
+8 The trunk held to M6 and M7
+-----------------------------
+
+Two probe sessions on the tree stage database of the top on the lane of
+37f6f74 ran the global route stage's commands with the clock layer range
+changed (``set_routing_layers -clock``, which the router applies to the
+clock nets that drive no register: the trunk and the branches to each
+group), then read the clock as the stage does (``report_top_clock``, SS
+only):
+
+============  ========  =========  ==========  =========  ========
+clock range   overflow  lane pins  latest pin  flat ins.  flat skew
+============  ========  =========  ==========  =========  ========
+M4 to M8      0         30.2 ps    257.8 ps    541.8 ps   126.9 ps
+M5 to M8      0         19.5 ps    240.3 ps    523.4 ps   (not read)
+M6 to M8      0         10.6 ps    217.3 ps    498.8 ps   104.9 ps
+============  ========  =========  ==========  =========  ========
+
+The first row is the build's own global route (section 7). The top has
+no routing resource on M8 (the global route's congestion report lists
+none: the grid's straps), so the third range puts the clock nets on M6
+and M7. There every trunk net's long run lies on M6
+(``clock_trunk_column0_0_net`` 91.2 um, ``clock_trunk_column2_0_net``
+90.6 um, ``clock_trunk_west_0_net`` 97.5 um, ``clock_trunk_east_0_net``
+92.3 um; ``report_wire_length -global_route -verbose``). No gcell
+overflows with either new range, where an earlier tree on M5 to M7
+overflowed the spine in 11 gcells (run record top_route).
+
+The top's clock layer range is now M6 to M8 (``routing.tcl``; the ECO
+stages' incremental routes read the same procedure). The stage run again
+from the tree (the tree stage's script changed only in a comment, 171 s
+and 64 s) gives the probe's figures: 0 overflowing gcells, lane pins
+10.6 ps apart, flat insertion 498.8 ps and flat skew 104.9 ps at SS,
+setup -10.9 ps and hold -38.2 ps at SS (-10.8 ps and -52.8 ps on M4 to
+M8). The remaining skew is the top's own registers (426.4 to 498.8 ps,
+late, SS), which the clock ECO balances after the detailed route.

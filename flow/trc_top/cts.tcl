@@ -8,9 +8,9 @@ load_stage_corners $stage_dir/4_2_scan.odb {SS FF}
 read_top_sdc constraints/trc_top_func.sdc
 set_flow_rc
 
-# The tree's nets that drive its own cells run on M4 to M7 (routing.tcl),
-# along the spine on M4 and M6. Estimated on M5, the lane trunk reached
-# the lanes at 275 ps in this stage and at 237 to 249 ps on the global
+# The tree's nets that drive its own cells run on M6 and M7 at the global
+# route (routing.tcl), along the spine on M6. Estimated on M5, the lane
+# trunk reached the lanes at 275 ps in this stage and at 237 to 249 ps on the global
 # route's parasitics of a probe that routed them on M5 to M8 (run record
 # top_route), so this stage estimates them on M6.
 set_wire_rc -clock -layer M6

@@ -22,14 +22,19 @@ proc set_top_horizontal_reserve {} {
 }
 
 # Clock nets that drive the tree's own buffers, muxes and gates (the trunk
-# and the branches to each group) run on M4 to M7, at 12 to 20 ohm/um,
-# where M2 and M3 have 46 and 36. With every clock net on M2 to M7, the
-# global route's parasitics put the lane trunk at 352 to 379 ps against
-# 277 ps at the tree (run record top_global_route). On M5 to M7 their
-# horizontal runs had only M6, and the spine's cut just west of its centre
-# overflowed in 11 gcells (run record top_route). The router takes leaf
-# nets, which drive registers, on the signal range. Sourced after
+# and the branches to each group) run on M6 and M7 (M8 carries no routing
+# resource at the top: the grid's straps), at about 12 ohm/um, where M2
+# and M3 have 46 and 36. With every clock net on M2 to M7, the global
+# route's parasitics put the lane trunk at 352 to 379 ps against 277 ps
+# at the tree (run record top_global_route). On M5 to M7 an earlier tree
+# overflowed the spine's cut just west of its centre in 11 gcells (run
+# record top_route). On M4 to M8 the router gave the west trunk column's
+# 96 um run M4 and its east twin M6, and the lane pins came 30.2 ps apart
+# at the slow corner; on M6 to M8 every trunk run lies on M6, the lane
+# pins come 10.6 ps apart, the latest sink 498.8 ps against 541.8 ps, and
+# no gcell overflows (run record lane_tree, section 8). The router takes
+# leaf nets, which drive registers, on the signal range. Sourced after
 # set_top_global_routing (top.tcl).
 proc set_top_clock_layers {} {
-    set_routing_layers -signal $::top_min_layer-M8 -clock M4-M8
+    set_routing_layers -signal $::top_min_layer-M8 -clock M6-M8
 }
