@@ -269,7 +269,7 @@ only):
 clock range   overflow  lane pins  latest pin  flat ins.  flat skew
 ============  ========  =========  ==========  =========  ========
 M4 to M8      0         30.2 ps    257.8 ps    541.8 ps   126.9 ps
-M5 to M8      0         19.5 ps    240.3 ps    523.4 ps   (not read)
+M5 to M8      0         19.5 ps    240.3 ps    523.4 ps   115.4 ps
 M6 to M8      0         10.6 ps    217.3 ps    498.8 ps   104.9 ps
 ============  ========  =========  ==========  =========  ========
 
