@@ -95,7 +95,7 @@ project's own checks.
 |---|---|---|---|---|
 | lane throughput | at least 353 Mpixel/s (530 planned) | 529.5 Mpixel/s, lowest lane | `+test=workload` in `lane_signoff` | met |
 | solver issue rate | at least 1,050 MHz | 1,059 MHz (529.5 x 24 / 12) | `+test=workload` | met |
-| bench | every run passes | every run passes at both levels | `signoff run` bench (`lane_signoff`, top run of e957e21) | met |
+| bench | every run passes | every run passes at both levels; the top's ten runs with their build take 20.6 s (4.97 s of simulation) against the 40 s that sign-off asks for all runs together | `signoff run` bench (`lane_signoff`, top run of e957e21); `signoff run --only bench` on the top at b73015d with eight cores in use beside it | met |
 | mutants | 26 of 30, 14 of 20 in control | both pass with 49 caught after the new bench tests; one survivor a level, each shown not visible at the top's ports | `signoff run --only bench,coverage,mutants` on commit 567110e | met |
 | coverage | 90% of lines and branches | lane 99.63% and 99.55%, top 99.72% and 99.66% | `signoff run --only coverage` (CI) | met |
 | four-state reset | no unknown control output | none unknown; the case without reset is seen to fail | `scripts/four_state.sh` (CI) | met |
@@ -203,8 +203,7 @@ Beyond those, the following are open:
 - two surviving mutants that no stimulus at the top's ports can show: the
   lane's `rst_n` always falls together with `restart`, and a clear lasts
   about 20 core edges, so `window_valid`'s clear condition stuck at 0 is
-  masked; the bench's ten runs took 42 s on the loaded machine, over the
-  40 s that sign-off suggests, and are to be timed on a quiet one;
+  masked;
 - IR from windowed activity at full pixel rate;
 - the lane's scan stage keeps its own copies of the procedures that
   `flow/scan_common.tcl` now shares, and the two levels' stream, final and
