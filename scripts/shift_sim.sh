@@ -75,7 +75,9 @@ WIDTH=$(python3 -c 'import re, sys; text = open(sys.argv[1]).read(); m = re.sear
 # ----------------------------------------------------------------------------
 # Chains and cell models
 # ----------------------------------------------------------------------------
-python3 tb/shift/cell_models.py --kit "$CELLS" --output "$WORK/cells.v" $NETLISTS || fail "cell models"
+# The bench's own clock gate wrapper instantiates a kit cell that a netlist
+# whose tree swapped every gate may no longer hold, so its cells count too.
+python3 tb/shift/cell_models.py --kit "$CELLS" --output "$WORK/cells.v" $NETLISTS $TB_SOURCES || fail "cell models"
 LONGEST=$(python3 tb/shift/shift_check.py $MAPS --width "$WIDTH" --phases "$WORK/chains.hex" --longest) \
   || { echo "$LONGEST"; fail "chain description"; }
 SHIFT_COUNT=$((LONGEST + 4))

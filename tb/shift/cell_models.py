@@ -98,7 +98,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--kit", required=True, help="folder of the kit's Verilog cell models")
     parser.add_argument("--output", required=True)
-    parser.add_argument("netlists", nargs="+")
+    parser.add_argument("netlists", nargs="+", help="netlists and sources whose kit cells need models")
     arguments = parser.parse_args()
 
     # Cells that the netlists use
@@ -137,7 +137,7 @@ def main():
         return 1
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(output))
-    print(f"cell models: {len(written)} cells from {len(arguments.netlists)} netlists")
+    print(f"cell models: {len(written)} cells from {len(arguments.netlists)} files")
     return 0
 
 
