@@ -181,12 +181,13 @@ $(TOP_DIR)/6_5_eco_route.odb: $(TOP_DIR)/6_5_eco_route.stamp $(TOP_DIR)/6_4_eco_
 
 # The ECO route's last violations: a supply via stack under a marker goes,
 # and the cells at any other marker move aside for a new route; the
-# router's own check then reads every marker's box again in a session of
-# its own
+# router's own check reads every marker's box before the repair and again
+# after it, each in a session of its own
 $(TOP_DIR)/6_6_eco_drc.stamp: $(TOP_DIR)/6_5_eco_route.stamp FORCE
 	$(call content_stamp,$@,$(TOP_DIR)/6_5_eco_route.stamp $(TOP_SCRIPTS)/eco_drc.tcl $(TOP_SCRIPTS)/eco_drc_check.tcl $(TOP_SCRIPTS)/eco_markers.tcl)
 
 $(TOP_DIR)/6_6_eco_drc.odb: $(TOP_DIR)/6_6_eco_drc.stamp $(TOP_DIR)/6_5_eco_route.odb
+	$(call top_openroad,eco_drc_check,ECO_DRC_CHECK_STEP=before,_before)
 	$(call top_openroad,eco_drc)
 	$(call top_openroad,eco_drc_check)
 

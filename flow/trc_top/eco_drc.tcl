@@ -43,11 +43,13 @@ if {[llength $markers] > $max_markers} {
     error "ECO DRC: [llength $markers] markers, more than the $max_markers this stage repairs"
 }
 
-# The router's own check reads the markers' boxes before any repair; the
-# check stage (eco_drc_check.tcl) reads them again afterwards in a session
-# of its own, since the router reads a design once a session.
-set before [check_marker_boxes $markers $report_dir/eco_drc_check_before.rpt]
-puts "ECO DRC: the router's check reads $before violations around the markers before repair"
+# The router's check of the markers' boxes before repair runs in a session
+# of its own (eco_drc_check.tcl, step before), ahead of this one: the
+# router reads a design once a session, so a check here would leave the
+# repair's detailed route working on the design as it was before the
+# supply shapes, cells and wires changed. On the top of b73015d that route
+# started from 35,350 violations and was stopped (run record lane_tree,
+# section 9).
 
 # ----------------------------------------------------------------------------
 # Supply via stacks

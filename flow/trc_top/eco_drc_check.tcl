@@ -1,9 +1,12 @@
 # ============================================================================
 # eco_drc_check.tcl  The router's check after the ECO route's repair
 # ============================================================================
-# The repair (eco_drc.tcl) had the router's own check read a box around
-# each of the ECO route's markers before it changed anything. This
-# session reads the repaired database afresh and checks the same boxes
+# Step before (ECO_DRC_CHECK_STEP=before), ahead of the repair
+# (eco_drc.tcl): the router's own check reads a box around each of the
+# ECO route's markers on the ECO route's database. It runs in a session of
+# its own, since the router reads a design once a session and the repair's
+# detailed route must read the design as repaired. The step after, the
+# default, reads the repaired database afresh and checks the same boxes
 # again. It fails unless
 #   - every marker of the ECO route was seen in the check before repair
 #     (else this check could not see it either),
@@ -20,10 +23,24 @@
 source $::env(FLOW_DIR)/trc_top/top.tcl
 source $::env(FLOW_DIR)/trc_top/eco_markers.tcl
 
+set step       [expr {[info exists ::env(ECO_DRC_CHECK_STEP)] ? $::env(ECO_DRC_CHECK_STEP) : "after"}]
 set source     6_6_eco_drc_repaired
 set result     6_6_eco_drc
 set drc_report [expr {[info exists ::env(ECO_DRC_REPORT)] ? $::env(ECO_DRC_REPORT) : "$report_dir/eco_route_drc.rpt"}]
 set corners    {SS FF}
+
+if {$step eq "before"} {
+    set source [expr {[info exists ::env(ECO_DRC_SOURCE)] ? $::env(ECO_DRC_SOURCE) : "6_5_eco_route"}]
+    read_db $stage_dir/$source.odb
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set markers [read_markers $drc_report]
+    set before [check_marker_boxes $markers $report_dir/eco_drc_check_before.rpt]
+    puts "ECO DRC check: the router's check reads $before violations around [llength $markers] markers before repair"
+    exit 0
+} elseif {$step ne "after"} {
+    error "ECO DRC check: unknown step $step"
+}
 
 load_stage_corners $stage_dir/$source.odb $corners
 set clock_tree_built 1
