@@ -188,7 +188,7 @@ $(TOP_DIR)/6_6_eco_drc.stamp: $(TOP_DIR)/6_5_eco_route.stamp FORCE
 
 $(TOP_DIR)/6_6_eco_drc.odb: $(TOP_DIR)/6_6_eco_drc.stamp $(TOP_DIR)/6_5_eco_route.odb
 	$(call top_openroad,eco_drc_check,ECO_DRC_CHECK_STEP=before,_before)
-	$(call top_openroad,eco_drc)
+	$(call eco_route_attempts,eco_drc,,$(TOP_DIR)/6_6_eco_drc_clear.txt,eco_drc)
 	$(call top_openroad,eco_drc_check)
 
 # Threshold swaps for the last setup and hold misses on the extracted
@@ -210,7 +210,7 @@ $(TOP_DIR)/6_7_eco_vt.odb: $(TOP_DIR)/6_7_eco_vt.stamp $(TOP_DIR)/6_6_eco_drc.od
 # on a pin with no access point on a net that the ECO did not change
 # (DRT-1231); that net then loses its wires too, in a new session, up to
 # six attempts.
-# A routed ECO stage run up to six times: a pin that the router found
+# A routed ECO stage run up to six times: each pin that the router found
 # without an access point (DRT-1231) has its net listed in the clear file
 # ($(3)), whose nets the next attempt routes again. $(1) names the script,
 # $(2) the environment, $(4) the log prefix.
@@ -221,10 +221,10 @@ define eco_route_attempts
 	    if $(TOP_ENV) $(2) $(OPENROAD) -no_init -no_splash -exit $(TOP_SCRIPTS)/$(1).tcl > $$log 2>&1; then \
 	        echo "top $(4) (attempt $$attempt): $$(( $$(date +%s) - start )) s"; exit 0; \
 	    fi; \
-	    pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
-	    if [ -z "$$pin" ]; then tail -20 $$log; exit 1; fi; \
-	    echo "top $(4) (attempt $$attempt): no access point at $$pin, its net is routed again"; \
-	    echo "$$pin" >> $(3); \
+	    pins=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+	    if [ -z "$$pins" ]; then tail -20 $$log; exit 1; fi; \
+	    echo "top $(4) (attempt $$attempt): no access point at" $$pins", their nets are routed again"; \
+	    echo "$$pins" >> $(3); \
 	done; \
 	echo "top $(4): a pin without access point after 6 attempts"; exit 1
 endef

@@ -291,3 +291,46 @@ and 64 s) gives the probe's figures: 0 overflowing gcells, lane pins
 setup -10.9 ps and hold -38.2 ps at SS (-10.8 ps and -52.8 ps on M4 to
 M8). The remaining skew is the top's own registers (426.4 to 498.8 ps,
 late, SS), which the clock ECO balances after the detailed route.
+
+9 The top on the lane of 37f6f74, from its global route
+--------------------------------------------------------
+
+``make top-final`` at b73015d in the build folder of section 7 ran the
+tree stage again (its script changed only in a comment) and then the
+global route of section 8 and the stages after it:
+
+- detailed route: 2,801 s, no violation; flat insertion 521.0 ps, flat
+  skew 98.6 ps and lane pins 10.3 ps apart at SS on the route's
+  parasitics (``route_clock.txt``), setup -111.6 ps and hold -49.9 ps at
+  SS, hold -42.8 ps at FF (``route_corners.txt``), against setup -90.3
+  ps and -81.3 ps on the routes of the two builds before;
+- ECO on the extracted parasitics: func pass 129 s, shift pass 1,763 s,
+  recover pass 196 s; its estimate reads setup +26.3 ps (``eco.txt``);
+- ECO route: 6,621 s, 20 iterations, four markers left: two shorts at
+  one spot on M6 between the gated clock net
+  ``g_tap[6].u_tap_fifo.g_entry[4].entry_clk`` and lane 7's obstruction
+  and VSS at lane 7's edge, a short on M2 and an M4 spacing marker to
+  VSS. Its iterations 11 to 20 ran on one thread, 10 to 19 minutes each,
+  from 91 markers down to 4.
+
+The ECO DRC stage then failed twice in its placement repair, for two
+defects of its own script, each found and mended here:
+
+- its check of the markers' boxes before the repair (``drt::check_drc``)
+  ran in the repair's session, so the repair's detailed route read the
+  design as it was before the change: its first pass counted 35,350
+  violations over the whole die, and the run was stopped. The check now
+  runs in a session of its own ahead of the repair (``eco_drc_check.tcl``,
+  step before: 8 violations around the 4 markers, 8 s);
+- its legalization ran on every cell of the die. A probe of the old
+  script on the same database read 20 cells moved from their places and
+  11,626 cells whose orientation changed (the cells that the placer had
+  mirrored, MY and R180, set back to R0 and MX), with the half-perimeter
+  wire length up by 3,772 um; the repair's route then reached 10,320
+  violations at 30% of its first pass and was stopped. Every cell more
+  than 3 um from a marker's blockage is now locked for the legalization,
+  as in the post-route ECO: 37,760 cells locked, 100 cells changed place
+  or orientation, the wire length up by 37 um, 230 nets routed again.
+
+The post-route ECO, clock ECO and slew ECO use the post-route ECO's lock
+and were not changed.

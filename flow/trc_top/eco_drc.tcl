@@ -193,22 +193,55 @@ if {[llength $placement_markers]} {
         }
     }
 
-    # Legalization moves the cells under the blockages and as few others as
-    # it can; every cell whose place changed is listed.
+    # Legalization moves the cells under the blockages and the cells within
+    # free_um of them; every other placed cell is locked for it, as in the
+    # post-route ECO. Left free, the legalization of the whole die raised
+    # the half-perimeter wire length by 3,772 um with 20 cells moved from
+    # their places, and the repair's detailed route on the top of b73015d
+    # reached 10,320 violations at 30% of its first pass (run record
+    # lane_tree, section 9). Every cell whose place or orientation changed
+    # is listed.
+    set free_um 3.0
+    set free_boxes {}
+    foreach blockage $blockages {
+        set box [$blockage getBBox]
+        set margin [expr {round($free_um * $dbu)}]
+        lappend free_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                                 [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
     set places [dict create]
+    set locked {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
-        dict set places [$inst getName] [$inst getLocation]
+        dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set ibox [$inst getBBox]
+        set near 0
+        foreach free $free_boxes {
+            lassign $free fx0 fy0 fx1 fy1
+            if {[$ibox xMax] > $fx0 && [$ibox xMin] < $fx1 && [$ibox yMax] > $fy0 && [$ibox yMin] < $fy1} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    puts "ECO DRC: [llength $locked] cells locked for the legalization"
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
     set moved {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $places $name]} continue
-        if {[dict get $places $name] ne [$inst getLocation]} {
+        if {[dict get $places $name] ne [list [$inst getLocation] [$inst getOrient]]} {
             lappend moved $inst
-            puts $report "moved [$inst getName] from [dict get $places $name] to [$inst getLocation]"
+            puts $report "moved [$inst getName] from [dict get $places $name] to [$inst getLocation] [$inst getOrient]"
         }
     }
     foreach blockage $blockages {
@@ -226,6 +259,32 @@ if {[llength $placement_markers]} {
                 lappend nets $net
             }
         }
+    }
+    # Pins that the router found without an access point in an earlier
+    # attempt of this stage (flow/trc_top.mk): their nets lose their wires
+    # too
+    set clear_file $stage_dir/6_6_eco_drc_clear.txt
+    if {[file exists $clear_file]} {
+        set channel [open $clear_file]
+        foreach pin [split [string trim [read $channel]] \n] {
+            if {$pin eq ""} continue
+            set cut [string last / $pin]
+            set name [string range $pin 0 [expr {$cut - 1}]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {"\\" ""} $name]]
+            }
+            if {$inst eq "NULL"} {
+                error "ECO DRC: instance $name of $clear_file is not in the design"
+            }
+            set term [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+            if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+                error "ECO DRC: pin $pin of $clear_file is on no net"
+            }
+            lappend nets [$term getNet]
+            puts "ECO DRC: net [[$term getNet] getName] of $pin routed again"
+        }
+        close $channel
     }
     set nets [lsort -unique $nets]
     foreach net $nets {
