@@ -334,3 +334,16 @@ defects of its own script, each found and mended here:
 
 The post-route ECO, clock ECO and slew ECO use the post-route ECO's lock
 and were not changed.
+
+The stage with both mends then stopped on two pins without an access
+point (``DRT-1231``: a D pin of a coverage FIFO register of lane 7's
+group and an SE pin of lane 3's), which no stage of the top had met at
+the ECO DRC; it now runs as the other routed ECO stages do, up to six
+attempts, each such pin's net routed again. The second attempt routed
+from 2,352 violations after its first pass down to 2, and stopped there
+for 20 iterations: the M6 short of
+``g_tap[6].u_tap_fifo.g_entry[4].entry_clk`` at lane 7's edge, one of
+the ECO route's own markers. That net drives clock buffers, so the
+router held it to the clock layers, now M6 and up (section 8). The
+repair's incremental route now gives clock nets M4 to M8 again; the
+trunk is not among the nets it routes.
