@@ -86,4 +86,7 @@ lane tree rebuild       553ac14 GDS, final        +13.6    0          +8.1   0  
 lane, encoding kept     0ee88a0 GDS, final        -0.1     -0.1       +8.1   0        0     \             lane_tree
 lane ECO margin 16      4299ef1 ECO, GRT stopped  \        \          \      \        \     \             lane_tree
 lane threshold pass     37f6f74 GDS, final        +4.4     0          +8.1   0        0     \             lane_tree
+top clock on M6-M7      b73015d GRT               -10.9    -181.1     \      0        \     \             lane_tree
+top clock on M6-M7      b73015d route             -111.6   -8,560.4   \      \        0     \             lane_tree
+top ECO DRC, 3 mends    30a8823 ECO DRC failed    \        \          \      \        2     \             lane_tree
 ======================= ======= ================= ======== ========== ====== ======== ===== ============= ====================

@@ -344,6 +344,23 @@ from 2,352 violations after its first pass down to 2, and stopped there
 for 20 iterations: the M6 short of
 ``g_tap[6].u_tap_fifo.g_entry[4].entry_clk`` at lane 7's edge, one of
 the ECO route's own markers. That net drives clock buffers, so the
-router held it to the clock layers, now M6 and up (section 8). The
-repair's incremental route now gives clock nets M4 to M8 again; the
-trunk is not among the nets it routes.
+router held it to the clock layers, now M6 and up (section 8). A fifth
+run with the repair's incremental route giving clock nets M4 to M8 read
+the same counts at every pass (2,352, 369, 295, 152, ...) and stopped on
+the same two markers, so the layer range is not the cause, and that
+change is reverted. The incremental global route rerouted 38 nets, those
+of the moved cells; the marker's net, whose wires the repair clears too,
+is not among them. The cause of the short at that spot is not found,
+and the top on the lane of 37f6f74 has not reached its final.
+
+10 Own scan checks on the lane of 37f6f74
+-----------------------------------------
+
+On that lane's final (build folder of section 7): ``make
+check-chains-lane`` passes. ``make shift-sim-lane`` first failed to
+build: the bench's clock gate wrapper instantiates ``ICGx1_ASAP7_75t_R``,
+and the cell models came only from the netlist, whose tree now holds
+``ICGx2`` gates alone. With the wrapper's file read for cell models too
+(commit 11f24fc) it passes: 3,947 chain flops loaded, shifted and
+captured through 16 chains of 246 to 247 flops, the four phases
+staggered 2 ns apart, no unknown on ``scan_out`` after the first load.

@@ -165,15 +165,7 @@ puts "ECO DRC: $trimmed supply shapes removed, [llength $placement_markers] mark
 if {[llength $placement_markers]} {
     set_top_global_routing
     set_top_horizontal_reserve
-    # The repair routes the nets at its markers and of the cells it moves,
-    # short runs next to each marker. A clock net among them keeps M4 and
-    # M5 too: on the clock layers of the other stages (M6 and up) the
-    # gated clock net g_tap[6].u_tap_fifo.g_entry[4].entry_clk of the top
-    # of b73015d kept its M6 short to lane 7's obstruction and VSS at the
-    # lane's edge through the repair's 20 iterations (run record
-    # lane_tree, section 9). The trunk, which the clock layers are for, is
-    # not among the repair's nets.
-    set_routing_layers -signal $::top_min_layer-M8 -clock M4-M8
+    set_top_clock_layers
     global_route -start_incremental -congestion_iterations 20 -allow_congestion
 
     set blockages {}

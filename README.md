@@ -74,9 +74,19 @@ passed), hence the encoding kept. The lane of 37f6f74 reads its latest
 sink at 260.9 ps (skew 29.8 ps), setup +4.4 ps and hold +8.1 ps on its
 final, and its `signoff run` gives SIGNOFF PASS (28 passed; setup +4.4
 ps, hold +8.1 ps, 32.813 mW). The top is being built again on that
-lane's views and has not reached its final (its global route reads flat
-insertion 541.8 ps and skew 126.9 ps, lane pins 30.2 ps apart); the figures below come from the
-build above.
+lane's views. Its clock nets that drive the tree's own cells now route
+on M6 and M7 (commit b73015d, record `lane_tree` section 8): on its
+global route the lane pins come 10.6 ps apart instead of 30.2 ps and the
+flat insertion is 498.8 ps instead of 541.8 ps, and on its detailed
+route 10.3 ps apart, flat insertion 521.0 ps and flat skew 98.6 ps at SS
+before the ECOs. Its ECO route left four markers, and its ECO DRC stage
+met three defects of its own script, each mended (section 9): its check
+before the repair ran in the repair's session, its legalization flipped
+11,626 mirrored cells over the whole die, and it had no attempt loop for
+pins without an access point; the fourth and fifth runs still left an
+M6 short of a gated clock net at lane 7's edge, whose cause is not
+found. That build has not reached its
+final; the figures below come from the build above.
 
 **RTL freeze** is declared at commit 112fd1f, with the lane outline of
 166.482 x 105.840 um and the die outline of 725.328 x 223.830 um. A later RTL
@@ -171,12 +181,13 @@ Beyond those, the following are open:
   insertion share, but the top is not yet built on its views, so the
   lane in the block is still the one of 04dce42, whose own tree takes
   288.1 ps against the plan's 268 ps in the flat check (the flat
-  insertion and skew of the specification are met regardless); the new
-  lane's chain map is committed, the top's map is still the root
-  rebuild's. The top's global route on that lane reads flat skew 126.9
-  ps, its lane pins 30.2 ps apart, against 101.8 ps on the root
-  rebuild's: the global router put the west half's trunk column net on
-  M4 and its east twin on M6 (record `lane_tree`, section 7);
+  insertion and skew of the specification are met regardless). The
+  chain maps committed are those of the build on the new lane (the
+  lane's, and the top's from that build's scan stage), not those of the
+  signed build. That build stopped in its ECO DRC stage on an M6 short of
+  the gated clock net `g_tap[6].u_tap_fifo.g_entry[4].entry_clk` to lane
+  7's obstruction and VSS at the lane's edge, a marker of its ECO route
+  (record `lane_tree`, section 9);
 - the clock plan's shares on the top's final (`make clock-insertion`,
   WARN rows): lane pins 22.7 ps apart against 20 ps, since the ECO's
   clock balance delays column 1's pins, and the top's registers 45.1 ps
