@@ -228,7 +228,9 @@ Beyond those, the following are open:
   `eco.tcl` and the lane's route and ECO scripts, and the ECO's
   `hold_open_clock_gates` with the same loop in `scripts/flat_timing.tcl`
   and `flow/trc_top/eco_vt.tcl`; `eco_drc.tcl` repeats the ECO route's
-  detailed route call and the power grid stage's `via_layers`, and the
+  detailed route call, the power grid stage's `via_layers`, and the
+  post-route ECO's lock around legalization and its reading of the
+  pins without an access point, and the
   ECO scripts their session preamble; the post-route ECO's
   `eco_post_list.tcl` holds a fourth copy of `hold_open_clock_gates`, and
   `eco_post.tcl` the ECO's lock, legalize and unlock sequence. The clock
