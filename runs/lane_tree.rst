@@ -364,3 +364,14 @@ and the cell models came only from the netlist, whose tree now holds
 (commit 11f24fc) it passes: 3,947 chain flops loaded, shifted and
 captured through 16 chains of 246 to 247 flops, the four phases
 staggered 2 ns apart, no unknown on ``scan_out`` after the first load.
+
+Read after the stop (a session on ``6_6_eco_drc_violations.odb``): the
+net's driver, the clock gate ``g_tap[6].u_tap_fifo.g_entry[4].u_entry_gate.u_gate``,
+stands at x = 178.524 um, 0.13 um east of lane 7's east edge (x =
+178.392 um), at y = 128.5 um, and its one load, the buffer
+``clkbuf_0_g_tap[6].u_tap_fifo.g_entry[4].entry_clk``, at (166.32, 117.18)
+um, below the lane's south edge (y = 117.99 um). The short at (176.18,
+129.41) um lies 2.2 um inside the lane's outline on M6, which the lane
+owns: the route runs west on M6 from the gate over the lane's corner
+rather than down the channel first. Not yet tried: keeping that net's
+guide, or the tree's cells, off the lanes' edges.
