@@ -55,7 +55,9 @@
       "+test=reset_core",
       "+test=reset_link",
       "+test=reset_both",
-      "+test=frames +capture"
+      "+test=restart",
+      "+test=frames +capture",
+      "+test=memory +test_mode_parked +test_mode_scan +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,6 +22,9 @@ TOP_LANE_RTL := rtl/$(LANE).sv
 
 TOP_SDC      := constraints/$(TOP)_common.sdc constraints/$(TOP)_func.sdc \
                 constraints/$(TOP)_capture.sdc constraints/$(TOP)_shift.sdc
+
+# The stages up to the func ECO read the func constraints alone
+TOP_FUNC_SDC := constraints/$(TOP)_common.sdc constraints/$(TOP)_func.sdc
 TOP_COMMON   := $(FLOW_DIR)/common.tcl $(TOP_SCRIPTS)/top.tcl
 
 # The final database follows the slew ECO. TOP_FINAL_SOURCE =
@@ -69,7 +72,7 @@ top-synth: $(TOP_DIR)/1_synth.v
 
 # Floorplan
 $(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/1_synth.stamp $(TOP_LANE_VIEWS) FORCE
-	$(call content_stamp,$@,$(TOP_DIR)/1_synth.stamp $(TOP_SCRIPTS)/floorplan.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_LANE_VIEWS))
+	$(call content_stamp,$@,$(TOP_DIR)/1_synth.stamp $(TOP_SCRIPTS)/floorplan.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) $(TOP_LANE_VIEWS))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.stamp $(TOP_DIR)/1_synth.v
 	$(call top_openroad,floorplan)
@@ -87,7 +90,7 @@ top-pdn: $(TOP_DIR)/3_pdn.odb
 
 # Placement
 $(TOP_DIR)/4_place.stamp: $(TOP_DIR)/3_pdn.stamp FORCE
-	$(call content_stamp,$@,$(TOP_DIR)/3_pdn.stamp $(TOP_SCRIPTS)/place.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call content_stamp,$@,$(TOP_DIR)/3_pdn.stamp $(TOP_SCRIPTS)/place.tcl $(TOP_COMMON) $(TOP_FUNC_SDC))
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.stamp $(TOP_DIR)/3_pdn.odb
 	$(call top_openroad,place)
@@ -101,7 +104,7 @@ top-ir: ir-top
 TOP_CHAIN_MAP := doc/scan/$(TOP)_chains.txt
 
 $(TOP_DIR)/4_2_scan.stamp: $(TOP_DIR)/4_place.stamp FORCE
-	$(call content_stamp,$@,$(TOP_DIR)/4_place.stamp $(TOP_SCRIPTS)/scan.tcl $(FLOW_DIR)/scan_common.tcl $(TOP_COMMON) $(TOP_SDC) $(LANE_CHAIN_MAP))
+	$(call content_stamp,$@,$(TOP_DIR)/4_place.stamp $(TOP_SCRIPTS)/scan.tcl $(FLOW_DIR)/scan_common.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) $(LANE_CHAIN_MAP))
 
 $(TOP_DIR)/4_2_scan.odb: $(TOP_DIR)/4_2_scan.stamp $(TOP_DIR)/4_place.odb
 	$(call top_openroad,scan,CHAIN_MAP=$(TOP_CHAIN_MAP) LANE_CHAIN_MAP=$(LANE_CHAIN_MAP))
@@ -111,7 +114,7 @@ top-scan: $(TOP_DIR)/4_2_scan.odb
 # Clock trees: register trees under the stagger muxes, the trunk to the
 # lanes and muxes, the shift phases; repair at SS and FF
 $(TOP_DIR)/5_cts.stamp: $(TOP_DIR)/4_2_scan.stamp FORCE
-	$(call content_stamp,$@,$(TOP_DIR)/4_2_scan.stamp $(TOP_SCRIPTS)/cts.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_LANE_VIEWS))
+	$(call content_stamp,$@,$(TOP_DIR)/4_2_scan.stamp $(TOP_SCRIPTS)/cts.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) $(TOP_LANE_VIEWS))
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.stamp $(TOP_DIR)/4_2_scan.odb
 	$(call top_openroad,cts)
@@ -120,7 +123,7 @@ top-cts: $(TOP_DIR)/5_cts.odb
 
 # Global route, judged before detailed routing; repair waits for the ECO
 $(TOP_DIR)/6_1_global_route.stamp: $(TOP_DIR)/5_cts.stamp FORCE
-	$(call content_stamp,$@,$(TOP_DIR)/5_cts.stamp $(TOP_SCRIPTS)/global_route.tcl $(TOP_SCRIPTS)/routing.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call content_stamp,$@,$(TOP_DIR)/5_cts.stamp $(TOP_SCRIPTS)/global_route.tcl $(TOP_SCRIPTS)/routing.tcl $(TOP_COMMON) $(TOP_FUNC_SDC))
 
 $(TOP_DIR)/6_1_global_route.odb: $(TOP_DIR)/6_1_global_route.stamp $(TOP_DIR)/5_cts.odb
 	$(call top_openroad,global_route)
@@ -140,7 +143,7 @@ top-route: $(TOP_DIR)/6_2_route.odb
 # and recover passes place their changes, and one route builds every
 # signal wire again from the recover pass's global route
 $(TOP_DIR)/6_3_eco.stamp: $(TOP_DIR)/6_2_route.stamp FORCE
-	$(call content_stamp,$@,$(TOP_DIR)/6_2_route.stamp $(TOP_SCRIPTS)/eco_extract.tcl $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/clock_balance.tcl $(TOP_SCRIPTS)/routing.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call content_stamp,$@,$(TOP_DIR)/6_2_route.stamp $(TOP_SCRIPTS)/eco_extract.tcl $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/clock_balance.tcl $(TOP_SCRIPTS)/routing.tcl $(TOP_COMMON) $(TOP_FUNC_SDC))
 
 $(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/6_3_eco.stamp $(TOP_DIR)/6_2_route.odb
 	$(call top_openroad,eco_extract)
@@ -148,7 +151,7 @@ $(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/6_3_eco.stamp $(TOP_DIR)/6_2_route.odb
 
 # Hold repair of the shift mode on the func pass's result
 $(TOP_DIR)/6_4_eco_shift.stamp: $(TOP_DIR)/6_3_eco.stamp FORCE
-	$(call content_stamp,$@,$(TOP_DIR)/6_3_eco.stamp)
+	$(call content_stamp,$@,$(TOP_DIR)/6_3_eco.stamp $(TOP_SDC))
 
 $(TOP_DIR)/6_4_eco_shift.odb: $(TOP_DIR)/6_4_eco_shift.stamp $(TOP_DIR)/6_3_eco.odb
 	$(call top_openroad,eco,ECO_MODE=shift,_shift)

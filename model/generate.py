@@ -222,6 +222,7 @@ OP_TAP_PAUSE = 0x22
 OP_TAP_DEPTH = 0x23
 OP_TAP_ORDER = 0x24
 OP_DEFECT_TRICKLE = 0x25
+OP_RESET_NOW = 0x26
 OP_PAUSE = 0x30
 OP_WAIT_FRAME = 0x31
 OP_END = 0xFF
@@ -232,6 +233,13 @@ TAP_SET_USER = 2
 RESET_CORE = 1
 RESET_LINK = 2
 RESET_BOTH = 3
+
+# The coverage driver goes on sending configuration packets through the
+# reset, up to the next coverage beat or frame
+RESET_KEEP_WRITES = 0x10
+
+# Reserved bit that marks a frame's own FRAME_START for the testbench
+FRAME_MARK = 1 << 127
 RESET_OFFSETS = 3
 
 # Records left when the trickle starts, above the nine that a lane holds and
@@ -249,8 +257,8 @@ class Program:
         self.coverage = []
         self.frames = []
 
-    def config(self, mask, address, data):
-        beat = model.config_beat(mask, address, data)
+    def config(self, mask, address, data, mark=0):
+        beat = model.config_beat(mask, address, data) | mark
         self.operations.append((OP_CONFIG, beat))
         self.coverage.append(model.Beat(beat, user=1))
 
@@ -318,6 +326,14 @@ class Program:
                    | kind << 72 | length_ps << 80)
         self.operations.append((OP_RESET, payload))
 
+    def reset_now(self, delay, kind, length_ps=20000):
+        """Reset delay core cycles after the coverage beat before this point is taken."""
+        index = sum(1 for op, _ in self.operations if op == OP_RESET)
+        frame = len(self.frames) - 1
+        payload = (frame | 0xFF << 16 | delay << 56 | kind << 72 | length_ps << 80)
+        self.operations.append((OP_RESET, payload))
+        self.operations.append((OP_RESET_NOW, index))
+
     def frame(self, start_row, rows, preamble=None, inserts=None, tail=None,
               tap_errors=(), coverage_errors=()):
         """One frame of library rows; inserts maps (row, column) to a list of
@@ -331,7 +347,7 @@ class Program:
                                     | column << 40 | kind << 56))
         if preamble:
             preamble(self)
-        self.config(0xFF, model.ADDRESS_FRAME_START, rows)
+        self.config(0xFF, model.ADDRESS_FRAME_START, rows, FRAME_MARK)
         inserts = inserts or {}
         errors = set(coverage_errors)
         points = sorted(set(inserts) | errors
@@ -519,6 +535,7 @@ def run_memory(library):
 
 def run_frames(library):
     program = Program(library)
+    start = model.ADDRESS_FRAME_START
 
     # coverage outside a frame, discarded in WAIT_RESUME and IDLE
     program.load_memories()
@@ -534,6 +551,19 @@ def run_frames(library):
     errors = [(3, 1, 200, TAP_FLIP_LAST), (6, 0, 511, TAP_FLIP_LAST),
               (1, 1, 0, TAP_SET_USER)]
     program.frame(14, 3, tap_errors=errors, coverage_errors=[(1, 100), (2, 511)])
+
+    # FRAME_START of fewer than two rows in IDLE, followed by two rows of
+    # coverage, and a second FRAME_START while ARMED: all are ignored
+    def short_start(rows):
+        def call(p):
+            p.config(0xFF, start, rows)
+            p.stray_coverage(3, 0, 511)
+            p.stray_coverage(4, 0, 511)
+        return call
+
+    program.frame(17, 2, preamble=short_start(1))
+    program.frame(19, 2, preamble=short_start(0))
+    program.frame(20, 3, inserts={(0, 0): [lambda p: p.config(0xFF, start, 2)]})
     return program
 
 
@@ -576,6 +606,64 @@ def run_reset_both(library):
         for offset in range(RESET_OFFSETS):
             program.reset(indices[2 * step], step % 8, 0, 24, offset, kind)
             step += 1
+    return program
+
+
+def run_restart(library):
+    program = Program(library)
+    prologue(program)
+
+    def tolerance(mask, value):
+        return lambda p: p.config(mask, model.ADDRESS_TOLERANCE, value)
+
+    # The frame after a link reset gets a new number: records on row 0 of
+    # the cut frame leave before the reset, the next frame has records on
+    # row 1 only
+    program.frame(0, 2)
+    cut = program.frame(2, 3, inserts={(0, 0): [tolerance(0x01, 0)],
+                                       (1, 0): [tolerance(0x01, TOLERANCE)]})
+    program.reset(cut, 0, 1, 150, 0, RESET_LINK)
+    program.frame(5, 2, preamble=full_preamble(), inserts={(1, 0): [tolerance(0x80, 0)]})
+
+    # Lane 3 alone departs on every pixel and cannot end its drain while
+    # the defect port is held, then a link reset: every lane numbers the
+    # next frame alike
+    program.frame(7, 3, preamble=lambda p: (p.registers(), tolerance(0x08, 0)(p)),
+                  tail=lambda p: p.reset_now(4000, RESET_LINK))
+    program.frame(10, 2)
+    program.frame(12, 2, preamble=full_preamble())
+
+    # A FOCUS_BIN write right before the column-0 slice of row 1, then a
+    # link reset soon after that pixel: the next frame, which writes no
+    # register, uses the written bin
+    program.frame(14, 2, preamble=full_preamble())
+    cut = program.frame(16, 3, inserts={(1, 0): [lambda p: p.config(0xFF, model.ADDRESS_FOCUS_BIN, 5)]})
+    program.reset(cut, 0, 1, 0, 27, RESET_LINK)
+    program.frame(19, 2)
+
+    # Kernel words written again between frames, a link reset 0 to 5 core
+    # cycles after the first part is taken, the writes sent on through the
+    # reset: the next frame uses the first word
+    bins = [4, 5, 6]
+    contents = [[KERNEL_BANK[b + 1] for b in bins], [KERNEL_BANK[b] for b in bins]]
+    for part in range(8):
+        assert (contents[0][0] >> (32 * part)) & 0xFFFFFFFF != (contents[1][0] >> (32 * part)) & 0xFFFFFFFF
+    previous = program.frame(21, 2, preamble=full_preamble())
+    for delay in range(6):
+        words = contents[delay % 2]
+
+        def rewrite(p, words=words, delay=delay, after=previous):
+            p.wait_frame(after)
+            p.pause(100)
+            for k, bin_ in enumerate(bins):
+                for part in range(8):
+                    p.config(0xFF, 0x400 | bin_ << 3 | part, (words[k] >> (32 * part)) & 0xFFFFFFFF)
+                    if k == 0 and part == 0:
+                        p.reset_now(delay, RESET_LINK | RESET_KEEP_WRITES)
+
+        program.frame(0, 2, preamble=rewrite)
+        previous = program.frame(2 + 2 * (delay % 4), 2,
+                                 preamble=lambda p, bin_=bins[0]: p.registers(focus_bin=bin_))
     return program
 
 
@@ -626,6 +714,7 @@ RUNS = {
     "reset_core": run_reset_core,
     "reset_link": run_reset_link,
     "reset_both": run_reset_both,
+    "restart": run_restart,
     "backpressure": run_backpressure,
     "halo": run_halo,
 }

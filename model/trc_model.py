@@ -237,7 +237,6 @@ class LaneState:
         self.forward_store = [0] * 256
         self.kernel_hold = [0] * 8
         self.forward_hold = [0] * 2
-        self.frame_count = 0
 
     def line_set(self):
         return LineSet(self.focus_bin, self.tolerance, self.quartz_t,
@@ -285,12 +284,17 @@ class StreamModel:
 
     def lane_entries(self, coverage, lane):
         entries = []
+        frame_number = 0
         for beat in coverage:
             if beat.user:
                 mask = (beat.data >> 44) & 0xFF
+                address = (beat.data >> 32) & 0xFFF
+                data = beat.data & 0xFFFFFFFF
+                if address == ADDRESS_FRAME_START:
+                    data = (data & ~(0x7F << 16)) | (frame_number & 0x7F) << 16
+                    frame_number += 1
                 if mask >> lane & 1:
-                    entries.append(("config", (beat.data >> 32) & 0xFFF,
-                                    beat.data & 0xFFFFFFFF))
+                    entries.append(("config", address, data))
             else:
                 slice_ = (beat.data >> (16 * lane)) & 0xFFFF
                 entries.append(("slice", slice_ & 0xFF, slice_ >> 8, beat.last))
@@ -363,7 +367,8 @@ class StreamModel:
                 continue
             if address == ADDRESS_FRAME_START:
                 rows = data & 0xFFF
-                assert 2 <= rows
+                if rows < 2:
+                    continue
             elif is_memory_address(address):
                 state.write_memory(address, data)
                 continue
@@ -376,7 +381,7 @@ class StreamModel:
                 pixel_position += 1
             context = {"kernel_bank": list(state.kernel_bank),
                        "forward_store": list(state.forward_store),
-                       "frame_number": state.frame_count & 0x7F}
+                       "frame_number": (data >> 16) & 0x7F}
             T = np.zeros((rows, COLUMNS), dtype=np.int64)
             R = np.zeros((rows, COLUMNS), dtype=np.int64)
             C = np.zeros((rows, COLUMNS), dtype=np.int64)
@@ -400,7 +405,8 @@ class StreamModel:
                         if entry[0] == "slice":
                             break
                         _, address, data = entry
-                        assert address not in (ADDRESS_FRAME_START, ADDRESS_RESUME)
+                        if address in (ADDRESS_FRAME_START, ADDRESS_RESUME):
+                            continue
                         if not is_memory_address(address):
                             state.write_register(address, data)
                     if x == 0:
@@ -416,5 +422,4 @@ class StreamModel:
             sets.append(line_sets)
             framing.append(flags)
             frame_rows.append(rows)
-            state.frame_count += 1
             mode = "IDLE"

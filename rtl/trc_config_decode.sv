@@ -9,6 +9,7 @@ module trc_config_decode
   input  logic                   beat_user,
   input  logic                   beat_last,
   input  logic [127:0]           beat_data,
+  input  logic [6:0]             frame_number,
 
   output logic [LANES-1:0]       lane_write,
   output logic [LANES-1:0][44:0] lane_entry
@@ -19,9 +20,16 @@ module trc_config_decode
   logic [LANES-1:0] lane_mask;
 
   // Configuration packet fields
-  assign config_data    = beat_data[31:0];
+  // A FRAME_START carries the frame number in bits [22:16] of its data.
   assign config_address = beat_data[43:32];
   assign lane_mask      = beat_data[44 +: LANES];
+
+  always_comb begin
+    config_data = beat_data[31:0];
+    if (config_address == ADDRESS_FRAME_START) begin
+      config_data[22:16] = frame_number;
+    end
+  end
 
   // Entry is {configuration, address, data}, and a slice is {tlast, P, C} in the data field.
   always_comb begin

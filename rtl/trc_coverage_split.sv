@@ -43,6 +43,7 @@ module trc_coverage_split
   logic [LANES-1:0][3:0]  lane_fill;
   logic [LANES-1:0]       lane_room;
   logic [3:0]             pending;
+  logic [6:0]             frame_number;
 
   // ==========================================================================
   // Port register
@@ -63,6 +64,15 @@ module trc_coverage_split
     beat_user <= cov_tuser;
     beat_last <= cov_tlast;
     beat_data <= cov_tdata;
+  end
+
+  // Frame number, one count per FRAME_START taken since rst_core_n
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_number <= '0;
+    end else if (beat_valid & beat_user & (beat_data[43:32] == ADDRESS_FRAME_START)) begin
+      frame_number <= frame_number + 7'd1;
+    end
   end
 
   // ==========================================================================
@@ -93,12 +103,13 @@ module trc_coverage_split
   // ==========================================================================
 
   trc_config_decode u_config_decode (
-    .beat_valid (beat_valid),
-    .beat_user  (beat_user),
-    .beat_last  (beat_last),
-    .beat_data  (beat_data),
-    .lane_write (lane_write),
-    .lane_entry (lane_entry)
+    .beat_valid   (beat_valid),
+    .beat_user    (beat_user),
+    .beat_last    (beat_last),
+    .beat_data    (beat_data),
+    .frame_number (frame_number),
+    .lane_write   (lane_write),
+    .lane_entry   (lane_entry)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

@@ -136,10 +136,17 @@ module trc_lane_input (
   assign pixel_count_next  = pixel_count + {1'b0, pixel_push} - {1'b0, pixel_pop};
   assign stream_count_next = stream_count + {1'b0, stream_push} - {1'b0, stream_pop};
 
+  // A restart keeps the stream entries, which the coverage FIFO has already
+  // handed over, and counts the push and pop of its first edge.
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (!rst_n) begin
       pixel_count  <= '0;
       stream_count <= '0;
+      pix_tready   <= 1'b0;
+      cov_tready   <= 1'b0;
+    end else if (restart) begin
+      pixel_count  <= '0;
+      stream_count <= stream_count_next;
       pix_tready   <= 1'b0;
       cov_tready   <= 1'b0;
     end else begin
@@ -182,6 +189,7 @@ module trc_lane_input (
   logic [11:0]   entry_address;
   logic [31:0]   entry_data;
   logic          entry_frame_start;
+  logic          entry_frame_valid;
   logic          entry_resume;
 
   assign pixel_head        = pixel_entry[0];
@@ -195,6 +203,7 @@ module trc_lane_input (
   assign entry_address     = stream_head.payload[43:32];
   assign entry_data        = stream_head.payload[31:0];
   assign entry_frame_start = entry_address == trc_pkg::ADDRESS_FRAME_START;
+  assign entry_frame_valid = entry_data[11:0] >= 12'd2;
   assign entry_resume      = entry_address == trc_pkg::ADDRESS_RESUME;
 
   // ==========================================================================
@@ -262,11 +271,13 @@ module trc_lane_input (
   logic pixel_discard;
   logic slice_discard;
   logic entry_take;
+  logic frame_begin;
 
   assign pixel_discard = pixel_valid & ~pixel_user
                        & ((state == WAIT_RESUME) | (state == IDLE) | (state == ARMED));
   assign slice_discard = slice_valid & ((state == WAIT_RESUME) | (state == IDLE));
   assign entry_take    = entry_valid & (state != DRAIN);
+  assign frame_begin   = entry_take & entry_frame_start & entry_frame_valid & (state == IDLE);
 
   assign pixel_pop  = real_commit | pixel_discard;
   assign stream_pop = real_commit | slice_discard | entry_take;
@@ -282,7 +293,7 @@ module trc_lane_input (
         end
       end
       IDLE: begin
-        if (entry_take & entry_frame_start) begin
+        if (frame_begin) begin
           state_next = ARMED;
         end
       end
@@ -315,12 +326,12 @@ module trc_lane_input (
     end
   end
 
-  // Frame number counts frames since rst_n
+  // Frame number, assigned by the top to every FRAME_START
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_number <= '0;
-    end else if (frame_end) begin
-      frame_number <= frame_number + 7'd1;
+    end else if (frame_begin) begin
+      frame_number <= entry_data[22:16];
     end
   end
 
@@ -339,7 +350,7 @@ module trc_lane_input (
       drain_complete <= 1'b0;
     end else begin
       slot_phase <= ~slot_phase;
-      if (entry_take & entry_frame_start & ((state == IDLE) | (state == ARMED))) begin
+      if (frame_begin) begin
         column_next    <= '0;
         row_next       <= '0;
         minus1_valid   <= 1'b0;
@@ -362,7 +373,7 @@ module trc_lane_input (
   end
 
   always_ff @(posedge clk) begin
-    if (entry_take & entry_frame_start & ((state == IDLE) | (state == ARMED))) begin
+    if (frame_begin) begin
       last_row <= entry_data[11:0] - 12'd1;
     end
     if (commit & row_end) begin

@@ -51,9 +51,13 @@ module trc_shift_stagger (
 
   // Steps fall on the negative edge in state 00, 1 ns from every phase edge
   // and one 8 ns group apart, so the gates are shut whenever shift_select
-  // changes. Both flops settle within two groups and carry no reset.
-  always_ff @(negedge scan_clk) begin
-    if (group_start) begin
+  // changes. Both flops clear while test_mode is low, so the clock muxes
+  // keep the functional clocks when test_mode rises.
+  always_ff @(negedge scan_clk or negedge test_mode) begin
+    if (!test_mode) begin
+      select_state <= 1'b0;
+      gate_state   <= 1'b0;
+    end else if (group_start) begin
       select_state <= shift_request | (select_state & gate_state);
       gate_state   <= shift_request & select_state;
     end

@@ -57,6 +57,7 @@ run_case() {
 
 run_case both_resets      PASS ""
 run_case reset_never_held FAIL "+skip_reset"
+run_case test_mode_parked PASS "+test_mode_parked"
 
 if [ "$failures" -ne 0 ]; then
   echo "FOUR STATE CHECK FAIL"

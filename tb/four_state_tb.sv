@@ -48,6 +48,7 @@ module four_state_tb;
 
   logic                   rst_core_n;
   logic                   rst_link_n;
+  logic                   test_mode;
   logic [SCAN_CHAINS-1:0] scan_out;
   logic [LANES-1:0]       tap_tready;
   logic                   cov_tready;
@@ -60,7 +61,7 @@ module four_state_tb;
     .scan_clk      (1'b0),
     .rst_core_n    (rst_core_n),
     .rst_link_n    (rst_link_n),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       ({SCAN_CHAINS{1'b0}}),
     .scan_out      (scan_out),
@@ -127,11 +128,24 @@ module four_state_tb;
     end
   endtask
 
+  task automatic check_outputs();
+    for (int lane = 0; lane < LANES; lane++) check($sformatf("tap%0d_tready", lane), tap_tready[lane]);
+    check("cov_tready", cov_tready);
+    check("defect_tvalid", defect_tvalid);
+    if (scan_out !== '0) begin
+      unknown_count++;
+      if (unknown_count <= 20) $display("  scan_out is %b at %0.3f ns", scan_out, $realtime);
+    end
+  endtask
+
   initial begin : sequence_run
     logic skip_reset;
+    logic test_mode_parked;
 
-    skip_reset    = $test$plusargs("skip_reset");
-    unknown_count = 0;
+    skip_reset       = $test$plusargs("skip_reset");
+    test_mode_parked = $test$plusargs("test_mode_parked");
+    test_mode        = 1'b0;
+    unknown_count    = 0;
     rst_core_n    = 1'b1;
     rst_link_n    = 1'b1;
 
@@ -151,19 +165,30 @@ module four_state_tb;
     repeat (8) @(posedge clk_link);
     repeat (CHECK_CYCLES) begin
       @(negedge clk_core);
-      for (int lane = 0; lane < LANES; lane++) check($sformatf("tap%0d_tready", lane), tap_tready[lane]);
-      check("cov_tready", cov_tready);
-      check("defect_tvalid", defect_tvalid);
-      if (scan_out !== '0) begin
-        unknown_count++;
-        if (unknown_count <= 20) $display("  scan_out is %b at %0.3f ns", scan_out, $realtime);
+      check_outputs();
+    end
+
+    // test_mode rises with scan_clk parked, and the stagger muxes must
+    // keep the functional clocks
+    if (test_mode_parked) begin
+      test_mode = 1'b1;
+      $display("test_mode rises at %0.3f ns with scan_clk parked", $realtime);
+      repeat (CHECK_CYCLES) begin
+        @(negedge clk_core);
+        check_outputs();
+        check("shift_select", dut.shift_select);
+        if (dut.shift_select === 1'b1) begin
+          unknown_count++;
+          if (unknown_count <= 20) $display("  shift_select is high at %0.3f ns", $realtime);
+        end
       end
     end
 
     $display("outputs after reset: tap_tready %b, cov_tready %b, defect_tvalid %b", tap_tready, cov_tready,
              defect_tvalid);
     if (unknown_count == 0) begin
-      $display("FOUR STATE PASS: no control output unknown for %0d core cycles", CHECK_CYCLES);
+      $display("FOUR STATE PASS: no control output unknown for %0d core cycles%0s", CHECK_CYCLES,
+               test_mode_parked ? ", nor shift_select after test_mode rose" : "");
     end else begin
       $display("FOUR STATE FAIL: %0d unknown control output samples", unknown_count);
     end

@@ -27,12 +27,14 @@ module trc_top_tb;
   localparam logic [7:0] OP_TAP_DEPTH  = 8'h23;
   localparam logic [7:0] OP_TAP_ORDER  = 8'h24;
   localparam logic [7:0] OP_TRICKLE    = 8'h25;
+  localparam logic [7:0] OP_RESET_NOW  = 8'h26;
   localparam logic [7:0] OP_PAUSE      = 8'h30;
   localparam logic [7:0] OP_WAIT_FRAME = 8'h31;
   localparam logic [7:0] OP_END        = 8'hFF;
 
-  localparam int RESET_CORE = 1;
-  localparam int RESET_LINK = 2;
+  localparam int RESET_CORE       = 1;
+  localparam int RESET_LINK       = 2;
+  localparam int RESET_KEEP_WRITES = 16;
 
   localparam real LINK_PERIOD = 1.6667;
 
@@ -126,13 +128,49 @@ module trc_top_tb;
   // from its reset state.
   logic capture_mode;
 
+  // test_mode can also rise while the functional clocks run, first with
+  // scan_clk parked once RESUME is taken, then, after it has fallen
+  // again, 5.5 ns after scan_clk starts, while SRAM writes stream in
+  logic test_mode_parked;
+  logic test_mode_scan;
+  logic resume_taken;
+  logic memory_write_taken;
+
   initial begin
-    capture_mode = $test$plusargs("capture");
-    scan_clk     = 1'b0;
-    test_mode    = 1'b0;
-    scan_en      = 1'b0;
-    scan_in      = '0;
+    capture_mode     = $test$plusargs("capture");
+    test_mode_parked = $test$plusargs("test_mode_parked");
+    test_mode_scan   = $test$plusargs("test_mode_scan");
+    scan_clk         = 1'b0;
+    test_mode        = 1'b0;
+    scan_en          = 1'b0;
+    scan_in          = '0;
     if (capture_mode) begin
+      fork
+        forever #(1.0) scan_clk = ~scan_clk;
+        #(5.5) test_mode = 1'b1;
+      join
+    end
+  end
+
+  initial begin : test_mode_rise
+    resume_taken       = 1'b0;
+    memory_write_taken = 1'b0;
+    if (test_mode_parked) begin
+      while (!resume_taken) @(posedge clk_core);
+      repeat (3) @(posedge clk_core);
+      #0.3;
+      test_mode = 1'b1;
+      $display("test_mode rises at %0.3f ns with scan_clk parked", $realtime);
+    end
+    if (test_mode_scan) begin
+      if (test_mode_parked) begin
+        while (!(frame_number_of[0] >= 0 && frame_received(0))) @(posedge clk_core);
+        #0.3;
+        test_mode = 1'b0;
+        $display("test_mode falls at %0.3f ns", $realtime);
+      end
+      while (!memory_write_taken) @(posedge clk_core);
+      $display("scan_clk starts at %0.3f ns, test_mode rises 5.5 ns later", $realtime);
       fork
         forever #(1.0) scan_clk = ~scan_clk;
         #(5.5) test_mode = 1'b1;
@@ -257,6 +295,11 @@ module trc_top_tb;
   int lane_first [LANES];
   int lane_end   [LANES];
 
+  // Number that the block gives each frame: the count of FRAME_START
+  // packets taken since rst_core_n when the frame's own one was taken
+  int frame_number_of [MAX_FRAMES];
+  int frame_starts_taken;
+
   logic loaded;
 
   // ==========================================================================
@@ -275,8 +318,6 @@ module trc_top_tb;
   longint tap_last_cycle [LANES];
   int   reset_fired      [MAX_EVENTS];
   int   lane_next    [LANES];
-  int   frame_offset [LANES];
-  logic frame_learn  [LANES];
   int   records_checked;
   int unsigned ready_random;
   longint last_activity;
@@ -524,7 +565,7 @@ module trc_top_tb;
   logic tap_need_redirect [LANES];
   logic ready_hold;
   logic flush_request;
-  logic flush_learn;
+  logic cov_keep_writes;
   int   reset_trigger;
   int   resets_done;
   int   tap_touched [LANES];
@@ -538,7 +579,7 @@ module trc_top_tb;
     for (int k = 0; k < LANES; k++) tap_need_redirect[k] = 1'b0;
     ready_hold        = 1'b0;
     flush_request     = 1'b0;
-    flush_learn       = 1'b0;
+    cov_keep_writes   = 1'b0;
     reset_trigger     = -1;
     resets_done       = 0;
   end
@@ -556,12 +597,13 @@ module trc_top_tb;
     cov_need_resume   = 1'b1;
     for (int k = 0; k < LANES; k++) tap_need_redirect[k] = 1'b1;
     ready_hold        = 1'b0;
+    cov_keep_writes   = (kind & RESET_KEEP_WRITES) != 0;
     if (kind & RESET_CORE) rst_core_n = 1'b0;
     if (kind & RESET_LINK) rst_link_n = 1'b0;
     asserted = $realtime;
-    $display("reset %0s at %0.3f ns, resuming at frame %0d",
-             kind == RESET_CORE ? "core" : kind == RESET_LINK ? "link" : "core and link",
-             $realtime, resume_frame);
+    $display("reset %0s at %0.3f ns, resuming at frame %0d%0s",
+             (kind & 3) == RESET_CORE ? "core" : (kind & 3) == RESET_LINK ? "link" : "core and link",
+             $realtime, resume_frame, cov_keep_writes ? ", configuration packets sent on" : "");
     $display("  taps at frame, row, column: %0d,%0d,%0d %0d,%0d,%0d %0d,%0d,%0d %0d,%0d,%0d %0d,%0d,%0d %0d,%0d,%0d %0d,%0d,%0d %0d,%0d,%0d",
              g_tap[0].frame, g_tap[0].row, g_tap[0].column, g_tap[1].frame, g_tap[1].row, g_tap[1].column,
              g_tap[2].frame, g_tap[2].row, g_tap[2].column, g_tap[3].frame, g_tap[3].row, g_tap[3].column,
@@ -572,7 +614,6 @@ module trc_top_tb;
     if (kind & RESET_CORE) begin
       repeat (DROP_EDGES) @(posedge clk_core);
       #0.1;
-      flush_learn   = 1'b0;
       flush_request = 1'b1;
       #(length_ps / 1000.0 - ($realtime - asserted));
     end else begin
@@ -583,13 +624,11 @@ module trc_top_tb;
 
     repeat (8) @(posedge clk_core);
     #0.1;
-    if (!(kind & RESET_CORE)) begin
-      flush_learn   = 1'b1;
-      flush_request = 1'b1;
-    end
+    if (!(kind & RESET_CORE)) flush_request = 1'b1;
     repeat (8) @(posedge clk_core);
     #0.1;
-    freeze = 1'b0;
+    freeze          = 1'b0;
+    cov_keep_writes = 1'b0;
     resets_done++;
     for (int i = 0; i < reset_count; i++) begin
       if (reset_fired[i] == 0 && reset_frame[i] < resume_frame) begin
@@ -663,7 +702,16 @@ module trc_top_tb;
       if (core_port_in_reset()) fail("coverage beat accepted while the core domain is in reset");
       busy = 1'b0;
       cov_beats++;
+      if (cov_tuser && cov_tdata[43:32] == ADDRESS_FRAME_START) begin
+        if (cov_tdata[127]) frame_number_of[cov_touched] = frame_starts_taken % 128;
+        frame_starts_taken++;
+      end
+      if (cov_tuser && cov_tdata[43:32] == ADDRESS_RESUME) resume_taken = 1'b1;
+      if (cov_tuser && cov_tdata[43:42] == 2'b01 && frame_number_of[1] >= 0 && frame_received(1)) begin
+        memory_write_taken = 1'b1;
+      end
     end
+    if (!rst_core_n) frame_starts_taken = 0;
 
     produced = 1'b0;
     beat     = '0;
@@ -687,9 +735,13 @@ module trc_top_tb;
     end
 
     cov_random = shuffle(cov_random);
-    if (started && !busy && !produced && !freeze && !cov_done
+    if (started && !busy && !produced && (!freeze || cov_keep_writes) && !cov_done
         && (cov_random % 100) >= cov_gap_percent) begin
       for (int guard = 0; guard < 64 && !produced; guard++) begin
+        // Through a reset only the configuration packets before the next
+        // coverage beat or FRAME_START go on
+        if (freeze && (cov_in_span || program_memory[cov_pointer][135:128] != OP_CONFIG
+                       || program_memory[cov_pointer][43:32] == ADDRESS_FRAME_START)) break;
         if (cov_pause > 0) begin
           cov_pause--;
           break;
@@ -724,6 +776,10 @@ module trc_top_tb;
           OP_PAUSE:      cov_pause      = int'(operation[31:0]);
           OP_WAIT_FRAME: cov_wait_frame = int'(operation[15:0]);
           OP_TAP_DEPTH:  note_tap_depth();
+          OP_RESET_NOW: begin
+            reset_fired[int'(operation[15:0])] = 1;
+            reset_trigger = int'(operation[15:0]);
+          end
           OP_END:        cov_done       = 1'b1;
           default: ;
         endcase
@@ -948,11 +1004,12 @@ module trc_top_tb;
     #0.003;
     ready_random    = ready_random ^ (seed * 7);
     last_activity   = 0;
-    for (int k = 0; k < LANES; k++) begin
-      lane_next[k]    = 0;
-      frame_offset[k] = 0;
-      frame_learn[k]  = 1'b0;
-    end
+    for (int k = 0; k < LANES; k++) lane_next[k] = 0;
+  end
+
+  initial begin
+    frame_starts_taken = 0;
+    for (int f = 0; f < MAX_FRAMES; f++) frame_number_of[f] = -1;
   end
 
   function automatic int expected_frame(input int entry);
@@ -1069,8 +1126,6 @@ module trc_top_tb;
           lane_next[k]++;
           dropped++;
         end
-        frame_learn[k]  = flush_learn;
-        frame_offset[k] = flush_learn ? frame_offset[k] : 128 - (resume_frame % 128);
       end
       $display("  %0d expected records of cut frames dropped", dropped);
     end
@@ -1083,14 +1138,15 @@ module trc_top_tb;
       if (entry >= lane_end[lane]) begin
         fail($sformatf("lane %0d sent an unexpected record: %0s", lane, describe(defect_tdata)));
       end else begin
-        expected = expected_memory[entry][63:0];
-        if (frame_learn[lane]) begin
-          frame_offset[lane] = int'(defect_tdata[6:0]) - int'(expected[6:0]) + 128;
-          frame_learn[lane]  = 1'b0;
-          $display("  lane %0d numbers frame %0d as %0d after the link reset", lane,
-                   expected_frame(entry), defect_tdata[6:0]);
+        expected    = expected_memory[entry][63:0];
+        frame_field = 7'(frame_number_of[expected_frame(entry)]);
+        if (frame_number_of[expected_frame(entry)] < 0) begin
+          fail($sformatf("lane %0d sent a record of frame %0d, whose FRAME_START was not taken: %0s", lane,
+                         expected_frame(entry), describe(defect_tdata)));
+        end else if (reset_count == 0 && expected[6:0] != frame_field) begin
+          fail($sformatf("frame %0d: the model numbers it %0d, the FRAME_START count %0d", expected_frame(entry),
+                         expected[6:0], frame_field));
         end
-        frame_field = 7'((int'(expected[6:0]) + frame_offset[lane]) % 128);
         if (defect_tdata[63:7] != expected[63:7] || defect_tdata[6:0] != frame_field) begin
           expected[6:0] = frame_field;
           fail($sformatf("lane %0d record %0d of frame %0d\n  got      %0s\n  expected %0s", lane,

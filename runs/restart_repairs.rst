@@ -1,0 +1,98 @@
+.. ============================================================================
+.. restart_repairs.rst  Restart, frame-number, FRAME_START and test_mode repairs
+.. ============================================================================
+
+Bench: writes lost at restart, frame numbers, FRAME_START, test_mode
+====================================================================
+
+Four defects at the ports of ``trc_top`` were mended in the RTL, each with a
+bench case that fails on the RTL before the mend. The cases run in Verilator
+builds of ``tb/trc_top_tb.sv`` made as the sign-off bench makes them, on the
+RTL of 980ada8 ("before"), on the mended RTL ("after"), and on the mended RTL
+with one mend taken out again ("one mend out"). The four-state case runs in
+``scripts/four_state.sh`` (Icarus).
+
+Causes and mends
+----------------
+
+Writes lost at restart. The lane's two-entry stream holding register was
+emptied by ``restart``, so up to two entries that the coverage FIFO had
+already handed to the lane were dropped. A FOCUS_BIN write right before a
+column-0 slice, or a part of a kernel word, was lost when ``rst_link_n`` hit
+within a few cycles. The holding register is now emptied by ``rst_n`` alone.
+While ``restart`` is high the lane's ready is low, and the push and pop of
+the first restart edge are counted.
+
+Frame numbers. Each lane counted the frames whose drain it completed, so a
+frame cut in RUN was never counted and the next frame repeated its number,
+and lanes that a restart caught at different points numbered frames apart
+for good. The top now counts the FRAME_START packets taken at the coverage
+port since ``rst_core_n`` and writes the count into bits [22:16] of the
+FRAME_START entry, and a lane takes it when the FRAME_START starts a frame.
+
+FRAME_START rules. IDLE led to ARMED on any FRAME_START, and the counters and
+the last row reloaded in ARMED as well. A frame now begins only on a
+FRAME_START of at least two rows taken in IDLE.
+
+Shift select at ``test_mode`` rise. ``select_state`` and ``gate_state`` of the
+stagger control had no reset, so from some power-up states ``shift_select``
+rose with ``test_mode`` and every register clock stopped. Both flops now clear
+while ``test_mode`` is low.
+
+Bench changes
+-------------
+
+The bench now checks every record's frame field against the FRAME_START count
+that it keeps itself (reset by ``rst_core_n``), instead of learning each lane's
+offset after a link reset, which had hidden the frame-number defect. The model
+numbers frames the same way and ignores FRAME_START as the lane does. New
+cases: run ``restart`` (a cut frame with records left before the reset; lane 3
+held in its drain for 4,000 cycles before a link reset; a FOCUS_BIN write 27
+cycles before a link reset; three kernel words written again between frames
+with a link reset 0 to 5 cycles after the first part, the writes sent on
+through the reset), three frames of run ``frames`` (FRAME_START of 1 and of 0
+rows in IDLE with two rows of coverage, a second FRAME_START in ARMED), and a
+memory run with ``test_mode`` rising once with ``scan_clk`` parked and once
+5.5 ns after ``scan_clk`` starts while SRAM writes stream in, from an all-ones
+start (``+verilator+rand+reset+1``). The four-state simulation has a case in
+which ``test_mode`` rises with ``scan_clk`` parked and ``shift_select`` must
+stay low and known.
+
+Results
+-------
+
+.. code-block:: text
+
+   before, restart    lane 1 record 21 of frame 2: got ... frame 1, expected frame 2
+   before, frames     lane 0 sent a record of frame 3, whose FRAME_START was not taken
+   before, reset_link lane 3 record 16 of frame 2: got ... frame 1
+   before, reset_both lane 0 record 9 of frame 1: got ... frame 0
+   before, memory, test_mode parked, all ones    no transfer for 8000 core cycles (records 0)
+   before, memory, scan_clk started, all ones    BENCH FAIL: 10 errors
+   before, four state, test_mode parked          shift_select is x at 100.158 ns
+
+=========================================== ========== ==========================
+case                                        before     after
+=========================================== ========== ==========================
+restart (all sections)                      FAIL       PASS
+restart, holding-register mend out          \          FAIL, frame 8 (FOCUS_BIN)
+kernel rewrite section alone, that mend out \          FAIL, delay 0 (frame 2)
+lane 3 drain section alone                  FAIL       PASS
+frames                                      FAIL       PASS
+frames, FRAME_START mend out                \          FAIL, frame 3
+memory, test_mode parked, all ones          FAIL       PASS
+memory, scan_clk started, all ones          FAIL       PASS
+memory, both, zero start                    PASS       PASS
+four state, test_mode parked                FAIL       PASS
+=========================================== ========== ==========================
+
+The single-section cases were generated from ``run_restart`` for these runs
+and are not kept. With the lane 3 section alone, the RTL before the mend numbered the frame
+after the reset 2 in lane 0 and 1 in lane 3. The other nine runs of the bench
+pass before and after on this bench, apart from ``reset_link`` and
+``reset_both``, which fail before on the frame field as shown. From a zero
+start the RTL before the mend passes the ``test_mode`` cases, because its
+select flops then start low.
+
+``signoff run signoff/trc_top.toml --only lock,design,bench`` on the mended RTL
+passes (bench: 17 of 17 items, 26 s, pixel rate 529.5 Mpixel/s, 12 runs).
