@@ -81,9 +81,8 @@ phase gates inside the block.
 
 ``rst_core_n`` and ``rst_link_n`` are active low and may be asserted and
 released at any time and in any order. The block synchronizes both in both
-domains. Each must be held low for at least 20 ns, the provisional minimum
-length of the Block Specification, section 12.1. Both are held high in capture
-and shift.
+domains. Each must be held low for at least 20 ns, the minimum length of the
+Block Specification, section 12.1. Both are held high in capture and shift.
 
 A reset of either domain makes every lane discard its streams until it
 receives RESUME. The host must then follow the RESUME protocol of the
@@ -108,7 +107,8 @@ The tester drives the mode change as follows:
    ``clk_link`` low, then raise ``scan_en``.
 2. Wait until the block has raised its internal ``shift_select`` and opened
    the phase gates, then shift.
-3. Lower ``scan_en`` and wait until ``shift_select`` has fallen.
+3. Lower ``scan_en`` in the window given below, and wait until
+   ``shift_select`` has fallen.
 4. Give the capture edges on ``clk_core`` and ``clk_link``, park both low
    again, and raise ``scan_en`` for the unload.
 
@@ -116,6 +116,11 @@ Counted from the first rising ``scan_clk`` edge after ``scan_en`` changes,
 ``shift_select`` changes within 1.5 to 4.5 cycles and the first phase-0 edge
 comes within 6 to 9 cycles, so step 2 waits 9 cycles. Step 3 waits at least 9
 ``scan_clk`` cycles before the first capture edge.
+
+In step 3 ``scan_en`` falls after the phase-3 edge of a group and before the
+next phase-0 edge, so that every phase gets the same number of pulses. The
+Block Specification, section 11.5, gives this window in ``scan_clk`` cycles
+from the rise of ``test_mode``.
 
 The block has C = 8K + T chains, K for each lane and T for the top, each of at
 most 300 flops. Every chain inverts, because its flops have only a QN output.
@@ -129,8 +134,8 @@ chip enables are held off while ``scan_en`` is high.
 The block has one supply, VDD, and its ground, VSS, at 0.63 V at SS. Each rail
 is fed from its own bumps on a 50 um grid over the whole outline, with the VSS
 grid offset from the VDD grid by 25 um in x and y. Every bump lands on the
-block's M9 straps under its pad. The 724.2 by 223.3 um die holds 56 bumps of
-each rail, placed as the Block Specification, section 9.2, gives.
+block's M9 straps under its pad. The 725.328 by 223.830 um die holds 56 bumps
+of each rail, placed as the Block Specification, section 9.2, gives.
 
 The static IR drop inside the block is at most 3% per rail, measured from the
 bumps, at 1.25 times the power of each of two workloads: the full-rate
@@ -204,11 +209,11 @@ cells and SLVT share               lane 36,229 cells after its ECO, 11.0% SLVT (
                                    build of commit fef7a99); top 28,029 after its tree,
                                    0.4% SLVT (record of the top's back end)
 setup and hold, each mode, SS, FF  lane: setup +0.5 ps, hold +8.0 ps in every mode and
-                                   corner (lane sign-off run); top: not routed
+                                   corner (lane sign-off run); top: the README's status
+                                   table, which names the runs
 insertion delay and skew           lane 301.1 ps derated late at SS, skew 33.5 ps (lane
-                                   build); flat at the top's first tree 644.5 ps and
-                                   143.3 ps against 595 ps and 100 ps (record of the
-                                   top's back end)
+                                   build); flat: the README's status table, which names
+                                   the runs
 static IR per rail, dense pattern  lane 0.403% VDD at 1.25 times its power; flat 1.537%
                                    VDD and 1.489% VSS on the placed top (IR record)
 static IR per rail, shift          lane 0.100%; flat 0.748% VDD, 0.731% VSS (IR record)

@@ -123,13 +123,13 @@ beat is a full beat.
 The block drives every ready and valid output straight from a flip-flop, so no
 ready output depends on a valid input in the same cycle. A valid output of the
 block, once high, stays high with its data unchanged until the transfer, except
-when the port's domain enters reset (section 9). The block may raise or lower a
-ready output in any cycle.
+when the port enters reset (section 9). The block may raise or lower a ready
+output in any cycle.
 
 A source that drives a stream into the block must follow the same rules. Once
 it raises valid, it holds valid high and the beat unchanged until the transfer,
-and it must not wait for ready before raising valid. While the block's domain
-is in reset the source may drop valid. The receiver of the defect stream may
+and it must not wait for ready before raising valid. While the port is in
+reset the source may drop valid. The receiver of the defect stream may
 hold ``defect_tready`` low for any time, and the block loses no record while it
 does.
 
@@ -168,8 +168,10 @@ gives.
 
 The coverage stream starts each frame with a FRAME_START packet, followed by
 512 coverage beats for every row of the frame, in column order. Configuration
-packets may stand between any two beats. A beat with ``cov_tuser`` low carries
-one column for all eight lanes, laid out as follows.
+packets may stand between any two beats. A host keeps the full pixel rate by
+placing at most one packet between two beats, because each further packet
+delays the lanes (Block Specification, section 3). A beat with ``cov_tuser``
+low carries one column for all eight lanes, laid out as follows.
 
 =================== =========================================================
 bits                meaning
@@ -315,6 +317,9 @@ as shown below.
      - low
      - waits until the drain has ended, then applied
 
+After a link reset, writes still in a lane FIFO are applied in WAIT_RESUME,
+whatever their position.
+
 7 Defect stream
 ===============
 
@@ -336,10 +341,10 @@ so it takes every entry in stream order. A packet sent between two beats
 therefore applies at the same position in the stream of every lane it selects,
 at a time that differs from lane to lane.
 
-A beat is taken only when every lane FIFO has room, so a lane that stalls
-stops the coverage stream after its FIFO fills, and the other lanes then stop
-for want of coverage. The FIFO depth bounds the drift between lanes, far below
-a row.
+Each lane FIFO holds 8 entries. A beat is taken only when every lane FIFO has
+room, so a lane that stalls stops the coverage stream after its FIFO fills,
+and the other lanes then stop for want of coverage. The FIFO depth therefore
+bounds the drift between lanes.
 
 8.2 Configuration writes against solver reads
 ---------------------------------------------
@@ -396,10 +401,9 @@ Each side of a lane has a halo store of four entries, selected by
 written and cleared after the last window that uses it (Block Specification,
 section 5). A right item whose entry is still full waits in a park register
 until the entry is released, and a left item always finds its entry free,
-because the coverage FIFOs bound the drift between lanes far below a row. A
-solve that needs an
-empty entry waits until the item arrives. A write and a read of different
-entries in one cycle are both performed.
+because the coverage FIFOs bound the drift between lanes (section 8.1). A
+solve that needs an empty entry waits until the item arrives. A write and a
+read of different entries in one cycle are both performed.
 
 8.6 Defect merge
 ----------------
@@ -417,15 +421,21 @@ and frame fields identify it.
 9.1 Handshake at a reset
 ------------------------
 
-Each reset input passes a two-stage synchronizer in each domain. Until the
-synchronized reset arrives, every port works normally and transfers complete
-as usual. On edge S, the first edge at which the domain is in reset, the ready
-and valid outputs of the domain's ports drop, because they come from
+Each reset input passes a two-stage synchronizer in each domain. The tap
+ports follow either reset, and the coverage and defect ports follow
+``rst_core_n`` alone. Until the synchronized reset arrives, every port works
+normally and transfers complete as usual. On edge S, the first edge at which
+a port is in reset, its ready and valid outputs drop, because they come from
 flip-flops. A transfer whose valid and ready are high at edge S completes on
-that edge, and its data is cleared with the logic behind the port on edge S+1.
-From edge S until the domain leaves reset, no transfer completes on any of its
-ports. A valid output that drops at edge S is the one case in which the block
-drops valid without a transfer.
+that edge, and its data is cleared with the logic behind the port on edge
+S+1. From edge S until the port leaves reset, no transfer completes on it. A
+valid output that drops at edge S is the one case in which the block drops
+valid without a transfer.
+
+Counted in the clock of the port's domain from the reset input's change, edge
+S is the third rising edge after the input falls, and ready can rise again
+from the fourth rising edge after it rises. A tap port held by both resets
+counts from the later of the two rises.
 
 The outcome at every port of the top in each reset, alone and together, and
 the minimum length of each reset are given in the Block Specification,
@@ -457,9 +467,9 @@ The host restarts the streams after any reset in the order below:
 4. Send RESUME with every mask bit set.
 5. Send the FRAME_START of frame M and its coverage, and let the taps run.
 
-Frame M and the frames after it then give the same records as after power-up
-with the same configuration. If the taps' next frames differ from frame M, the
-records of frame M are not defined.
+With the same configuration, frame M and the frames after it then give the
+same records as after power-up, apart from the frame number. If the taps'
+next frames differ from frame M, the records of frame M are not defined.
 
 9.4 Lane resets
 ---------------

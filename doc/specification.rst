@@ -65,9 +65,10 @@ last row uses itself as the row below. Columns outside the lane's stripe come
 from the neighbor lanes (section 5). Lane 0 replaces column -1 by its own
 column 0, and lane 7 replaces column 512 by its own column 511.
 
-Each window pixel is first referred to quartz with the line's quartz levels
-(``QUARTZ_LEVEL``), ``dT = T - QT`` and ``dR = R - QR``, signed 11 bits. The
-nine positions form four symmetric groups, and each group's values are summed.
+Each window pixel is first referred to quartz with the QUARTZ levels of line
+r, the solved line, for all nine pixels, as ``dT = T - QT`` and
+``dR = R - QR``, signed 11 bits. The nine positions form four symmetric
+groups, and each group's values are summed.
 
 ===== ================================================ ===========
 group positions (row offset, column offset)            sum bits
@@ -140,7 +141,8 @@ final fractions. The solve therefore takes 16 + 4 + 4 = 24 products.
 2.5 Defect test and record
 --------------------------
 
-The final fractions are compared with the pixel's coverage.
+The final fractions are compared with the pixel's coverage, against the
+TOLERANCE of line r (section 4.2).
 
 .. code-block:: text
 
@@ -148,9 +150,10 @@ The final fractions are compared with the pixel's coverage.
    over_p = |p2 - cover(P)| > TOLERANCE
 
 A record is emitted when ``over_c`` or ``over_p`` is set. The pixel above
-(row r-1) is tested the same way from its stored estimates, with
-``f = e << 6`` for each stored estimate e, and sets ``above``. Row 0 has
-``above`` clear. ``clamped`` is set when either update of pass 2 was clamped.
+(row r-1) is tested the same way, against the tolerance of line r, from its
+stored estimates, with ``f = e << 6`` for each stored estimate e, and sets
+``above``. Row 0 has ``above`` clear. ``clamped`` is set when either sum of
+pass 2 lay outside [0, ONE].
 
 The record has the following fields.
 
@@ -169,7 +172,14 @@ bits        name       meaning
 [6:0]       frame      frame number modulo 128
 =========== ========== =====================================================
 
-The line's settings (section 4.2) give the tolerance and the quartz levels.
+The top counts every FRAME_START packet taken at the coverage port, including
+one that a lane ignores. The count starts at 0 after ``rst_core_n``, advances
+by one with each FRAME_START, modulo 128, and is not reset by ``rst_link_n``.
+The top writes the count into bits [22:16] of the FRAME_START entry of every
+lane, in place of the host's bits, and a lane that starts a frame on that
+entry gives every record of the frame that number. Every lane therefore gives
+a frame the same number, and a frame cut by ``rst_link_n`` keeps a number of
+its own.
 
 3 Throughput
 ============
@@ -180,9 +190,19 @@ pixel every two cycles, 530 Mpixel/s per lane at 943 ps. Each line buffer takes
 one read and one write per two-column word in that time.
 
 In steady state a lane accepts a pixel every two cycles across row ends. It
-stalls only while the left neighbor's last column has not yet arrived when the
-held solve of column 0 is due (section 5), and at a frame end while the last
-row drains.
+stalls while the left neighbor's last column has not yet arrived when the held
+solve of column 0 is due (section 5), and at a frame end while the last row
+drains.
+
+A lane takes one entry of its coverage FIFO a cycle, so one configuration
+packet between two coverage beats costs nothing. Each further packet between
+the same two beats delays the lanes by about a cycle. A run of 32 packets
+lengthens that row by 33 to 34 cycles, and a run of 64 by 65 cycles.
+
+A lane also stalls while its records wait at the merge, because the defect
+port carries one record a cycle for all eight lanes. Eight lanes at full rate
+solve four pixels a cycle, so the lanes keep that rate only while on average
+at most one pixel in four gives a record.
 
 4 Lane
 ======
@@ -273,10 +293,11 @@ is consumed and ignored in ARMED and RUN, and one that gives fewer than two rows
 is consumed and ignored in IDLE. In DRAIN both wait with every other entry.
 
 ``restart`` clears the partial row, the held windows, the halo stores, the
-solver pipeline and the output FIFO, and keeps the configuration. After any
-restart the host stops every tap at a frame boundary and then sends RESUME
-followed by the next FRAME_START, so that all streams next start the same
-frame.
+solver pipeline and the output FIFO. It keeps the configuration and the
+entries that the lane has already taken from its coverage FIFO, which the
+state rules above then apply or discard. After any restart the host stops
+every tap at a frame boundary and then sends RESUME followed by the next
+FRAME_START, so that all streams next start the same frame.
 
 4.4 Framing
 -----------
@@ -305,8 +326,8 @@ this latency of four cycles, against the limit of five.
 
 Each side's halo store has four entries, selected by ``row[1:0]``, so a
 neighbor may run ahead by less than a full row without overwriting an entry
-still in use. The coverage FIFOs bound the drift between lanes to their depth,
-far below a row.
+still in use. The coverage FIFOs bound the drift between lanes to their depth
+(Interface Specification, section 8.1).
 
 Because ``row[1:0]`` repeats every four rows, the tag alone does not tell the
 item of row j from that of row j-4. Each entry therefore has a full flag, set
@@ -838,9 +859,12 @@ A shift load and unload with a capture between them runs as follows:
    ``clk_core`` and ``clk_link`` low and raises ``scan_en``.
 2. After the stagger control has raised ``shift_select`` and opened the gates,
    the phases shift every chain, one bit per phase period.
-3. The tester lowers ``scan_en``, at least one gate setup time before the
-   next phase edge. The phase gates close at once, so no phase pulses after
-   the flops' scan enables have fallen, and the stagger control then lowers
+3. The tester lowers ``scan_en`` between two groups, so that every phase
+   gets the same number of pulses. Counting rising ``scan_clk`` edges from
+   the first one after ``test_mode`` rises as edge 1, phase P rises on edge
+   4m+P+1 (m = 0, 1, ...). ``scan_en`` falls after the phase-3 edge 4m+4 of
+   a group and at least one gate setup time before the next phase-0 edge
+   4m+5. The phase gates close at once, and the stagger control then lowers
    ``shift_select``.
 4. The tester gives the capture edges on ``clk_core`` and ``clk_link``, parks
    them low again, and raises ``scan_en`` for the unload.
@@ -853,10 +877,8 @@ cycles later, and the first phase-0 edge comes 6 to 9 cycles later. On
 entering shift ``shift_select`` rises first and the gates open one 8 ns group
 later, so the first gated edge is always on phase 0. On leaving shift the gates
 close on ``scan_en`` itself, which enters each gate's enable unsynchronized,
-and ``shift_select`` falls once the synchronized request has passed the
-control. Gates that waited for the synchronizer let two more phase pulses
-through after the scan enables had fallen, which loaded functional data into
-the chains of two phases before the capture (review finding N7). The tester waits at
+so no phase pulses after the scan enables have fallen. ``shift_select`` falls
+once the synchronized request has passed the control. The tester waits at
 least 9 ``scan_clk`` cycles after lowering ``scan_en`` before the first capture
 edge.
 
@@ -868,14 +890,15 @@ edge.
 
 ``rst_core_n`` and ``rst_link_n`` are active low. Each is sampled by a
 two-stage synchronizer in its own domain and in the other domain, so both
-assertion and release are synchronous in each domain. A domain is in reset
-while either of its two synchronized resets is asserted.
+assertion and release are synchronous in each domain. The tap ports follow
+either reset, through both synchronized resets of the link domain. The
+coverage and defect ports follow ``rst_core_n`` alone, so a link reset does
+not stop them.
 
-The first edge of a domain's clock at which the domain is in reset is called
-edge S below. On edge S the ready and valid outputs of the domain's ports drop,
-because they are driven straight from flip-flops. The logic behind them is
-reset on edge S+1. A transfer that completes on edge S or earlier is taken
-normally and then cleared by the reset.
+The first edge of a port's clock at which the port is in reset is called edge
+S below. On edge S the port's ready and valid outputs drop, and the logic
+behind them is reset on edge S+1. The handshake around edge S is given in the
+Interface Specification, section 9.1.
 
 The resets act on the logic as shown below.
 
@@ -949,10 +972,10 @@ either reset.
      - Kept.
      - Registers take their reset values.
 
-A domain leaves reset on the first edge at which both of its synchronized
-resets are released, so after a reset of one domain the other domain leaves
-reset only when the release has crossed into it. The ports then raise ready as
-they have room, and a transfer offered in the first cycle after the reset ends
-completes as soon as ready is high, with the normal outcome. The lanes discard
-pixels and coverage until RESUME, and the host restarts the streams as given in
-the Interface Specification, section 9.
+A port leaves reset on the first edge at which every synchronized reset that
+it follows is released in its own domain, so the tap ports leave a core reset
+on the link clock. The ports then raise ready as they have room, and a
+transfer offered in the first cycle after the reset ends completes as soon as
+ready is high, with the normal outcome. The lanes discard pixels and coverage
+until RESUME, and the host restarts the streams as given in the Interface
+Specification, section 9.
