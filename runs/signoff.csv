@@ -1,18 +1,18 @@
 name,figure,value
 trc_lane,bench_pixel_rate_mpps,529.5
 trc_lane,bench_solver_macs,12
-trc_lane,cell_area_um2,4703.3
+trc_lane,cell_area_um2,4651.27
 trc_lane,core_area_um2,16462.7
 trc_lane,die_area_um2,17620.5
 trc_lane,excepted_endpoints,0
 trc_lane,exceptions,9
-trc_lane,hold_slack_ns,0.007985
+trc_lane,hold_slack_ns,0.007219
 trc_lane,period_ns,0.943
-trc_lane,power_mw,32.8387
-trc_lane,setup_slack_ns,0.003298
-trc_lane,synth_cells,27934
-trc_lane,timed_endpoints,26030
-trc_lane,wire_length_um,209617
+trc_lane,power_mw,32.8711
+trc_lane,setup_slack_ns,0.013077
+trc_lane,synth_cells,28257
+trc_lane,timed_endpoints,26006
+trc_lane,wire_length_um,207363
 trc_top,bench_pixel_rate_mpps,529.5
 trc_top,bench_solver_macs,12
 trc_top,cell_area_um2,6006.38
