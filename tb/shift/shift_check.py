@@ -17,6 +17,7 @@ SCAN_PERIOD    = 2000
 TESTBENCH      = "shift_tb.dut"
 STATE_ELEMENT  = ".u_state"
 SHOWN_MISSES   = 5
+SESSIONS       = 2
 
 
 class ShiftError(Exception):
@@ -259,7 +260,7 @@ def sessions_of(records):
     for record in records:
         if record[0] == "B":
             current = []
-        elif record[0] == "F":
+        elif record[0] == "F" and current is not None:
             sessions.append(current)
             current = None
         elif record[0] == "E" and current is not None:
@@ -268,7 +269,7 @@ def sessions_of(records):
 
 
 def check_stagger(verdict, records):
-    """All four phases pulse in order, one scan_clk period apart, from phase 0."""
+    """Whole groups of four phases, one scan_clk period apart, from phase 0."""
     sessions = sessions_of(records)
     outside = []
     inside = False
@@ -282,21 +283,26 @@ def check_stagger(verdict, records):
             inside = False
         elif record[0] == "E" and testing and not inside:
             outside.append(record)
+    if not testing:
+        verdict.fail("the log holds no test_mode record")
     if outside:
         verdict.fail(f"{len(outside)} phase pulses outside shift, first phase {outside[0][2]} at {outside[0][1]} ps")
 
     lowered = [record[1] for record in records if record[0] == "L"]
+    if len(sessions) != SESSIONS:
+        verdict.fail(f"the log holds {len(sessions)} shift sessions, the bench runs {SESSIONS}")
+        return sessions
     if len(lowered) != len(sessions):
         verdict.fail(f"{len(sessions)} shift sessions but {len(lowered)} scan_en falls in the log")
         return sessions
     for number, events in enumerate(sessions):
-        # The phase gates close as scan_en falls, so the last group may end
-        # early: a phase is due only before the fall and never after it
         end = lowered[number]
         counts = [sum(1 for event in events if event[2] == phase) for phase in range(PHASES)]
         problems = []
         if not events or events[0][2] != 0:
             problems.append("the first pulse is not on phase 0")
+        if len(set(counts)) != 1:
+            problems.append(f"pulses per phase {counts}")
         late = [event for event in events if event[1] >= end]
         if late:
             problems.append(f"{len(late)} pulses after scan_en fell, first phase {late[0][2]} at {late[0][1]} ps")
@@ -304,8 +310,7 @@ def check_stagger(verdict, records):
         times = {(event[2], event[1]) for event in events}
         for start in starts:
             for phase in range(1, PHASES):
-                due = start + phase * SCAN_PERIOD
-                if due < end and (phase, due) not in times:
+                if (phase, start + phase * SCAN_PERIOD) not in times:
                     problems.append(f"no phase {phase} pulse {phase * SCAN_PERIOD} ps after the phase-0 pulse at {start} ps")
                     break
             if len(problems) > 2:
@@ -317,8 +322,8 @@ def check_stagger(verdict, records):
         if problems:
             verdict.fail(f"session {number + 1} stagger: {'; '.join(problems[:3])}")
         else:
-            verdict.passed(f"session {number + 1}: pulses per phase {counts}, 0, 2, 4 and 6 ns after each group "
-                           f"start, phase 0 first, none after scan_en fell")
+            verdict.passed(f"session {number + 1}: {counts[0]} pulses on each of the four phases, 0, 2, 4 and 6 ns "
+                           f"after each group start, phase 0 first, none after scan_en fell")
     return sessions
 
 

@@ -219,6 +219,14 @@ module shift_tb;
     scan_clk = scan_running & ~scan_clk;
   end
 
+  // Rising scan_clk edges since test_mode rose, so that phase P rises on
+  // edge 4m+P+1
+  int scan_edge = 0;
+
+  always @(posedge scan_clk or negedge test_mode) begin
+    scan_edge = test_mode ? scan_edge + 1 : 0;
+  end
+
   // ==========================================================================
   // scan_en against clk_core
   // ==========================================================================
@@ -283,7 +291,7 @@ module shift_tb;
     repeat (cycles) @(negedge scan_clk);
   endtask
 
-  // Enter shift, give at least count phase-0 pulses, and leave shift
+  // Enter shift, give count pulses on every phase, and leave shift
   task automatic shift_session(input int count);
     int start;
     int waited;
@@ -318,7 +326,12 @@ module shift_tb;
       end
     end
 
-    @(negedge scan_clk);
+    // scan_en falls on the falling scan_clk edge after the group's phase-3
+    // edge, so the last group is whole. That edge is 1 ns ahead of the next
+    // phase-0 edge, against a gate setup of at most 155 ps at SS.
+    while (scan_edge % 4 != 0) begin
+      wait_scan_cycles(1);
+    end
     scan_en = 1'b0;
     $fdisplay(log_file, "L %0t", $time);
     waited = 0;
