@@ -24,8 +24,4 @@ set_case_analysis 0 [get_ports scan_clk]
 set_case_analysis 0 [get_pins -hierarchical *_clock_mux*u_select/B2]
 set_case_analysis 0 [get_pins -hierarchical *_clock_mux*u_select_invert/A]
 
-# The stagger control closes the phase gates before it lowers shift_select,
-# and they stay closed until the next shift, so the gate enables are low.
-set_case_analysis 0 [get_pins -hierarchical *u_phase_gate*/ENA]
-
 source constraints/trc_top_common.sdc

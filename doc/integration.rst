@@ -73,8 +73,9 @@ the block is at most 595 ps, with at most 100 ps of skew, so that the chip can
 balance the block against the link bridge and the classifier. ``clk_link`` is
 asynchronous to ``clk_core``, and the block crosses between them only through
 its tap FIFOs and reset synchronizers. The shift constraints define the
-generated clocks ``shift_phase0`` to ``shift_phase3`` on the outputs of the
-phase gates inside the block.
+generated clocks ``shift_phase0`` to ``shift_phase3`` on the clock pins of the
+phase gates inside the block, so that the gate enables are timed against the
+phase edges.
 
 4 Resets and restart
 ====================
@@ -120,7 +121,24 @@ comes within 6 to 9 cycles, so step 2 waits 9 cycles. Step 3 waits at least 9
 In step 3 ``scan_en`` falls after the phase-3 edge of a group and before the
 next phase-0 edge, so that every phase gets the same number of pulses. The
 Block Specification, section 11.5, gives this window in ``scan_clk`` cycles
-from the rise of ``test_mode``.
+from the rise of ``test_mode``. ``scan_en`` enters the phase gates without a
+synchronizer, so its fall must lie between 0.5 and 1.0 ns after that phase-3
+edge of ``scan_clk``, counted like every port budget of the block from the
+mean arrival of ``scan_clk`` at its registers. The early bound keeps the hold
+of the phase-3 scan enables and of phase gate 3, and the late bound the setup
+of phase gate 0 at the next edge. The margins of the built block are given
+below.
+
+======================================== ============ ============ ==========
+check, shift mode                        SS           FF           run
+======================================== ============ ============ ==========
+``scan_en`` hold at scan enables, worst  +178.7 ps    +318.0 ps    clock tree
+``scan_en`` setup at phase gate 0        +495.3 ps    +669.2 ps    clock tree
+``gate_state`` setup at a phase gate     +814.4 ps    +892.0 ps    clock tree
+======================================== ============ ============ ==========
+
+The figures are estimates on the top's clock-tree database with placement
+parasitics, before routing, with the fall bounded at 0.5 and 1.0 ns.
 
 The block has C = 8K + T chains, K for each lane and T for the top, each of at
 most 300 flops. Every chain inverts, because its flops have only a QN output.

@@ -151,13 +151,13 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1,
 # as SE is in shift, which leaves every register behind it untimed. Such an
 # enable is made a don't-care, so the gate passes both edges of its clock.
-# The phase gates, whose outputs are clock sources, stay as constrained.
+# The phase gates, whose clock pins are clock sources, stay as constrained.
 suppress_msg 1521
 set clock_sources [lmap pin [concat {*}[lmap clock [all_clocks] {get_property $clock sources}]] {get_full_name $pin}]
 set held_enables {}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
     set name [get_full_name $gate]
-    if {"$name/GCLK" in $clock_sources} continue
+    if {"$name/CLK" in $clock_sources} continue
     foreach enable {ENA SE} {
         set pin [get_pins $name/$enable]
         if {[sta::pin_sim_logic_value $pin] eq "1"} {

@@ -30,7 +30,8 @@ sdc  = ["constraints/trc_top_shift.sdc"]
 # ----------------------------------------------------------------------------
 # The tester drives and samples the scan ports. In func and capture they
 # get half the core period, in shift every port gets half the scan_clk
-# period.
+# period, and scan_en falls in shift 0.5 to 1.0 ns after a phase-3 edge
+# (Integration Notes, section 5).
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func", "capture"]
@@ -38,10 +39,15 @@ input_ns  = [0.0, 0.471]
 output_ns = [0.0, 0.471]
 
 [[timing.port]]
-name      = ["*"]
+name      = ["scan_in*", "scan_out*", "tap*", "cov_*", "defect_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["shift"]
+input_ns  = [0.5, 1.0]
 
 # ----------------------------------------------------------------------------
 # Lane partition and SRAM macros
@@ -86,8 +92,15 @@ reason = "Asynchronous reset ports, each sampled by a two-stage synchronizer in 
 
 [[crossing]]
 scheme = "static"
-from   = ["test_mode", "scan_en"]
-reason = "Test controls set by the tester before the clocks start and held for the whole mode"
+from   = ["test_mode"]
+reason = "Test mode, set by the tester before the clocks start and held for the whole mode"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+to     = ["*_reg", "*u_entry_gate.u_gate", "u_lane*"]
+modes  = ["func", "capture"]
+reason = "Scan enables of the flops and the FIFO entry clock gates, and the lane pins that hold the SRAM chip enables off. The tester changes scan_en only while clk_core and clk_link are parked. In shift it is timed at scan_clk, since it reaches the phase gates unsynchronized"
 
 # ----------------------------------------------------------------------------
 # Scan

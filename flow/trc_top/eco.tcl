@@ -45,7 +45,7 @@ set block [ord::get_db_block]
 # 182 hold misses where sign-off then found 1,019, among the tap FIFO
 # entries behind their gates. Such an enable is made a don't-care, as in
 # the project's flat timing, so that the gate passes its clock; the phase
-# gates, whose outputs are clock sources, stay as constrained. Called after
+# gates, whose clock pins are clock sources, stay as constrained. Called after
 # each reading of the SDC.
 proc hold_open_clock_gates {} {
     suppress_msg 1521
@@ -53,7 +53,7 @@ proc hold_open_clock_gates {} {
     set held {}
     foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
         set name [get_full_name $gate]
-        if {"$name/GCLK" in $sources} continue
+        if {"$name/CLK" in $sources} continue
         foreach enable {ENA SE} {
             set pin [get_pins $name/$enable]
             if {[sta::pin_sim_logic_value $pin] eq "1"} {

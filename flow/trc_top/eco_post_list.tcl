@@ -88,7 +88,7 @@ proc hold_open_clock_gates {} {
     set held {}
     foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
         set name [get_full_name $gate]
-        if {"$name/GCLK" in $sources} continue
+        if {"$name/CLK" in $sources} continue
         foreach enable {ENA SE} {
             set pin [get_pins $name/$enable]
             if {[sta::pin_sim_logic_value $pin] eq "1"} {
