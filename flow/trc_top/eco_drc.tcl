@@ -162,6 +162,52 @@ puts "ECO DRC: $trimmed supply shapes removed, [llength $placement_markers] mark
 # ----------------------------------------------------------------------------
 # Placement repair
 # ----------------------------------------------------------------------------
+# A marker inside a lane's outline lies on a wire that its guide led over
+# the lane's edge, where no cell stands to move. On the top of b73015d an
+# M6 clock wire ran from a clock gate 0.13 um beside lane 7's edge across
+# the lane's corner and shorted to its obstruction (run record lane_tree,
+# section 9). The cells of the marker's net within edge_um of that lane get
+# a blockage over the strip between them and the lane's edge, edge_um wide
+# and reach_um beyond the cell along the edge, so that legalization moves
+# them out into the channel and the net gets a new guide.
+set edge_um  2.0
+set reach_um 3.0
+
+proc edge_blockages {net bx0 by0 bx1 by1} {
+    global block dbu edge_um reach_um
+    set edge  [expr {round($edge_um * $dbu)}]
+    set reach [expr {round($reach_um * $dbu)}]
+    set result {}
+    foreach lane [$block getInsts] {
+        if {![[$lane getMaster] isBlock]} continue
+        set lbox [$lane getBBox]
+        if {$bx1 < [$lbox xMin] || $bx0 > [$lbox xMax] || $by1 < [$lbox yMin] || $by0 > [$lbox yMax]} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            set ibox [$inst getBBox]
+            set strip {}
+            if {[$ibox xMin] >= [$lbox xMax] && [$ibox xMin] < [$lbox xMax] + $edge} {
+                set strip [list [$lbox xMax] [expr {[$ibox yMin] - $reach}] \
+                               [expr {[$lbox xMax] + $edge}] [expr {[$ibox yMax] + $reach}]]
+            } elseif {[$ibox xMax] <= [$lbox xMin] && [$ibox xMax] > [$lbox xMin] - $edge} {
+                set strip [list [expr {[$lbox xMin] - $edge}] [expr {[$ibox yMin] - $reach}] \
+                               [$lbox xMin] [expr {[$ibox yMax] + $reach}]]
+            } elseif {[$ibox yMin] >= [$lbox yMax] && [$ibox yMin] < [$lbox yMax] + $edge} {
+                set strip [list [expr {[$ibox xMin] - $reach}] [$lbox yMax] \
+                               [expr {[$ibox xMax] + $reach}] [expr {[$lbox yMax] + $edge}]]
+            } elseif {[$ibox yMax] <= [$lbox yMin] && [$ibox yMax] > [$lbox yMin] - $edge} {
+                set strip [list [expr {[$ibox xMin] - $reach}] [expr {[$lbox yMin] - $edge}] \
+                               [expr {[$ibox xMax] + $reach}] [$lbox yMin]]
+            }
+            if {![llength $strip]} continue
+            puts "ECO DRC: [$inst getName] of net [$net getName] moves off the edge of [$lane getName]"
+            lappend result [odb::dbBlockage_create $block {*}$strip]
+        }
+    }
+    return $result
+}
+
 if {[llength $placement_markers]} {
     set_top_global_routing
     set_top_horizontal_reserve
@@ -189,6 +235,7 @@ if {[llength $placement_markers]} {
             }
             if {![$net isSpecial]} {
                 lappend marker_nets $net
+                lappend blockages {*}[edge_blockages $net $bx0 $by0 $bx1 $by1]
             }
         }
     }
