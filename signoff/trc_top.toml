@@ -95,12 +95,9 @@ scheme = "static"
 from   = ["test_mode"]
 reason = "Test mode, set by the tester before the clocks start and held for the whole mode"
 
-[[crossing]]
-scheme = "static"
-from   = ["scan_en"]
-to     = ["*_reg", "*u_entry_gate.u_gate", "u_lane*"]
-modes  = ["func", "capture"]
-reason = "Scan enables of the flops and the FIFO entry clock gates, and the lane pins that hold the SRAM chip enables off. The tester changes scan_en only while clk_core and clk_link are parked. In shift it is timed at scan_clk, since it reaches the phase gates unsynchronized"
+# scan_en needs no entry: func and capture hold it constant, since the
+# tester changes it only while clk_core and clk_link are parked, and shift
+# times it at scan_clk, since it reaches the phase gates unsynchronized.
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -8,10 +8,12 @@
 # (DRT-0206); see run record top_closure. A whole route from the guides
 # runs in a session of its own and takes as long as the route stage.
 #
-# The router stops after its 20th iteration. On the rebuild of ba6d89a
+# The router stops after its 12th iteration. On the rebuild of ba6d89a
 # it reached 3 violations at its 13th and kept 2 or 3 up to the 33rd
 # (three M4 shorts to the supply nets at one spot of the spine), about
-# 8 minutes an iteration; see run record top_tree_rebuild. What is left
+# 8 minutes an iteration (run record top_tree_rebuild), and on the top of
+# b73015d its iterations 11 to 20 ran on one thread for 10 to 19 minutes
+# each and left 4 markers (run record lane_tree, section 9). What is left
 # goes to the next stage, eco_drc.tcl, which moves the cells at each
 # marker and routes their nets again incrementally.
 
@@ -52,7 +54,7 @@ set_routing_layers -signal $top_min_layer-$top_max_layer -clock $top_min_layer-$
 detailed_route \
     -output_drc           $report_dir/eco_route_drc.rpt \
     -drc_report_iter_step 5 \
-    -droute_end_iter      20 \
+    -droute_end_iter      12 \
     -verbose 1
 set_thread_count $threads
 
