@@ -215,29 +215,8 @@ The chip must provide the items below.
 9 Figures from runs
 ===================
 
-The figures below come from the runs named in each row.
-
-================================== ========================================================
-figure                             value and run
-================================== ========================================================
-lane and top area                  lane 166.482 x 105.840 um, top die 725.328 x 223.830 um
-                                   (lane final database of the build of commit fef7a99,
-                                   top floorplan of commit 112fd1f)
-cells and SLVT share               lane 36,229 cells after its ECO, 11.0% SLVT (lane
-                                   build of commit fef7a99); top 28,029 after its tree,
-                                   0.4% SLVT (record of the top's back end)
-setup and hold, each mode, SS, FF  lane: setup +0.5 ps, hold +8.0 ps in every mode and
-                                   corner (lane sign-off run); top: the README's status
-                                   table, which names the runs
-insertion delay and skew           lane 301.1 ps derated late at SS, skew 33.5 ps (lane
-                                   build); flat: the README's status table, which names
-                                   the runs
-static IR per rail, dense pattern  lane 0.403% VDD at 1.25 times its power; flat 1.537%
-                                   VDD and 1.489% VSS on the placed top (IR record)
-static IR per rail, shift          lane 0.100%; flat 0.748% VDD, 0.731% VSS (IR record)
-power of each workload             lane 32.92 mW dense (lane sign-off run); 171.27 mW
-                                   dense and 33.71 mW shift for the block (IR record)
-chain lengths and phase shares     164 chains of 227 to 247 flops, 8.8% apart; phases
-                                   24.8% to 25.2% of 40,131 flops (chain map check on
-                                   the top's scan database of commit 112fd1f)
-================================== ========================================================
+The lane is 166.482 by 105.840 um and the die 725.328 by 223.830 um. The
+figures of the built block, its cells and SLVT share, setup and hold in each
+mode and corner, insertion delay and skew, static IR per rail, power of each
+workload and chain lengths, are kept in the README's status table, which
+names the run that made each.

@@ -89,4 +89,8 @@ lane threshold pass     37f6f74 GDS, final        +4.4     0          +8.1   0  
 top clock on M6-M7      b73015d GRT               -10.9    -181.1     \      0        \     \             lane_tree
 top clock on M6-M7      b73015d route             -111.6   -8,560.4   \      \        0     \             lane_tree
 top ECO DRC, 3 mends    30a8823 ECO DRC failed    \        \          \      \        2     \             lane_tree
+lane, restart repairs   461c718 SIGNOFF PASS      +13.1    0          +7.2   0        0     4,651         restart_repairs
+top on lane of 461c718  f1d6834 GRT               -21.7    -1,209.8   \      0        \     5,480         restart_repairs
+top on lane of 461c718  f1d6834 route             \        \          \      \        0     \             restart_repairs
+top on lane of 461c718  a6181f3 ECO func          +26.5    0          \      \        \     5,804         restart_repairs
 ======================= ======= ================= ======== ========== ====== ======== ===== ============= ====================

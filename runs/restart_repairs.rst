@@ -96,3 +96,26 @@ select flops then start low.
 
 ``signoff run signoff/trc_top.toml --only lock,design,bench`` on the mended RTL
 passes (bench: 17 of 17 items, 26 s, pixel rate 529.5 Mpixel/s, 12 runs).
+
+Layout of the mended RTL
+------------------------
+
+Both levels were built again from synthesis in a new build folder, the lane
+with the flow of 37f6f74 and the top with the flow of this commit onward (the
+top's func constraints, which its stages up to the func ECO read, did not
+change). The lane's stage times were 33 s synthesis, 177 s tree, 371 s global
+route, 551 s detailed route and 327 s ECO; its threshold pass on the final
+found nothing to swap.
+
+.. code-block:: text
+
+   final_vt: before: setup SS 13.5 ps, hold FF 8.0 ps; cells to SLVT: 0
+   SIGNOFF PASS trc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, record
+   setup +13.077 ps SS, hold +7.219 ps FF, 32.871 mW, IR 0.216%, 28,257 cells
+
+The top: synthesis 25,016 cells, tree 240 s, global route 97 s (WNS
+-21.7 ps, TNS -1,209.8 ps, 0 overflowing gcells, flat skew 130.0 ps at SS on
+placement parasitics), detailed route 3,380 s with no violation and no
+antenna violation, func ECO +26.5 ps on extracted parasitics. The run was
+stopped after its func ECO so that the shift ECO would read the shift
+constraints of a6181f3, and restarted from there.
