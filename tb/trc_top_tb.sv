@@ -136,6 +136,14 @@ module trc_top_tb;
   logic resume_taken;
   logic memory_write_taken;
 
+  // scan_clk runs from here on, and test_mode rises 5.5 ns later
+  task automatic start_scan_clock();
+    fork
+      forever #(1.0) scan_clk = ~scan_clk;
+      #(5.5) test_mode = 1'b1;
+    join
+  endtask
+
   initial begin
     capture_mode     = $test$plusargs("capture");
     test_mode_parked = $test$plusargs("test_mode_parked");
@@ -144,12 +152,7 @@ module trc_top_tb;
     test_mode        = 1'b0;
     scan_en          = 1'b0;
     scan_in          = '0;
-    if (capture_mode) begin
-      fork
-        forever #(1.0) scan_clk = ~scan_clk;
-        #(5.5) test_mode = 1'b1;
-      join
-    end
+    if (capture_mode) start_scan_clock();
   end
 
   initial begin : test_mode_rise
@@ -171,10 +174,7 @@ module trc_top_tb;
       end
       while (!memory_write_taken) @(posedge clk_core);
       $display("scan_clk starts at %0.3f ns, test_mode rises 5.5 ns later", $realtime);
-      fork
-        forever #(1.0) scan_clk = ~scan_clk;
-        #(5.5) test_mode = 1'b1;
-      join
+      start_scan_clock();
     end
   end
 

@@ -73,7 +73,7 @@ record in `runs/`, or one of the project's own checks.
 | four-state reset | no unknown control output | none unknown after reset, nor `shift_select` after `test_mode` rises with `scan_clk` parked; the case without reset is seen to fail, and the `test_mode` case fails on the RTL of 980ada8 | `scripts/four_state.sh` (CI), `restart_repairs` | met |
 | lane sign-off | SIGNOFF PASS | PASS: setup +13.1 ps, hold +7.2 ps, DRC and LVS clean, 32.871 mW | `signoff run` on the lane of 461c718 | met |
 | lane static IR | 0.4% at the workload's power | 0.216% | `signoff run` on the lane of 461c718 | met |
-| lane insertion and skew shares | 255 ps (268 ps derated), 50 ps | 301.6 ps derated late at SS, skew 34.0 ps (rebuild of 0b7fa23; 288.1 ps and 35.6 ps in the flat check on the top's final); the lane of 37f6f74 reads 260.9 ps and 29.8 ps on its final (246.8 ps and 36.6 ps for the lane of 553ac14) | `lane_eco`, `make clock-insertion` (`top_root_rebuild`), `lane_tree` | lanes of earlier commits; not yet measured on the lane of 461c718 |
+| lane insertion and skew shares | 255 ps (268 ps derated), 50 ps | lane of 461c718: latest sink 243.1 ps derated late at SS, skew 27.6 ps on its final (the lane's final report); earlier lanes: 301.6 ps derated late at SS, skew 34.0 ps (rebuild of 0b7fa23; 288.1 ps and 35.6 ps in the flat check on the top's final); the lane of 37f6f74 reads 260.9 ps and 29.8 ps on its final (246.8 ps and 36.6 ps for the lane of 553ac14) | `final_clock` report of the lane of 461c718; `lane_eco`, `make clock-insertion` (`top_root_rebuild`), `lane_tree` | met on the lane of 461c718; in the flat check not yet run |
 | top trunk, placement parasitics | 280 ps (294 ps derated), lanes within 20 ps | previous design (RTL of 980ada8): 276.2 to 277.8 ps, 1.7 ps apart after the tree (commit 89b1c34) | `top_global_route` | open for the present design |
 | flat insertion and skew | 595 ps and 100 ps | previous design (RTL of 980ada8): 571.1 ps and 77.0 ps at SS, flat, on the final of the root rebuild with its slew ECO (571.2 ps and 77.2 ps before the slew ECO, 554.0 ps on its global route); the eight finals before read 624.1 ps and 93.8 ps (clock ECO), 631.8 ps (post-route ECO, tree rebuild), 620.9 ps, 618.4 ps, 625.1 ps and 640.1 ps | `make clock-insertion` (`top_root_rebuild`; the finals before in `top_clock_eco`, `top_post_eco`, `top_tree_rebuild`, `top_eco_recover`, `top_eco_route`, `top_eco`, `top_closure`) | open for the present design |
 | top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | previous design (RTL of 980ada8): 269.5 ps to a lane pin, pins 22.7 ps apart (column 1 behind the ECO's column delay), flat on the final of the root rebuild; the top's registers 45.1 ps from the mean lane sink against the plan's 30 ps (323.2 ps, 19.2 ps apart, on the clock ECO's final before) | `make clock-insertion` (`top_root_rebuild`, `top_clock_eco`) | open for the present design |
