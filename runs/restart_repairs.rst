@@ -119,3 +119,26 @@ placement parasitics), detailed route 3,380 s with no violation and no
 antenna violation, func ECO +26.5 ps on extracted parasitics. The run was
 stopped after its func ECO so that the shift ECO would read the shift
 constraints of a6181f3, and restarted from there.
+
+The top's ECO passes on this build: shift pass 3,915 s (2,654 shift-mode
+hold endpoints, WNS -34.6 ps before it, 8 and then 48 hold buffers), recover
+pass 668 s (+9.9 ps), ECO route 4,953 s to its 12th iteration (19,809
+violations after the first, 52 at the 6th, 6 at the 10th, 1 at the 12th: an
+M4 short of ``_11107_`` to VDD at (347.24, 109.88)), ECO DRC 37 s (four
+VDD shapes of one via stack removed, no placement repair), threshold pass
+(setup -13.9 ps to +8.0 ps at SS with 59 cells to SLVT, func hold +5.1 ps at
+FF, shift-mode hold -8.9 ps at FF with 198 misses and 23 cells back to RVT),
+post-route ECO round 1 route 1,503 s.
+
+A probe of the threshold pass's database (FF, shift constraints, its SPEF)
+reads the worst shift-mode hold miss that the post-route ECO leaves, since it
+is no scan input:
+
+.. code-block:: text
+
+   Startpoint: tap7_tdata[2] (input port clocked by shift_phase3)
+   Endpoint: g_tap[7].u_tap_fifo.entry[288]_reg (clocked by shift_phase3)
+   data arrival 6424.0, data required 6430.9, slack -6.8 (VIOLATED)
+
+The capture clock reaches that entry 90 ps after the port's reference pin, at
+the mean arrival of phase 3.

@@ -44,10 +44,17 @@ IR 0.216%). Its flow is that of 37f6f74 (record `lane_tree`).
 
 The top on that lane (build from f1d6834 onward, flow of 5aaf068) has
 passed its global route (WNS -21.7 ps, TNS -1,209.8 ps, no overflowing
-gcell), its detailed route (3,380 s, no router violation, no antenna
-violation) and its func ECO (estimate +26.5 ps on extracted parasitics),
-and is in its shift ECO; it has not reached its final, so no figure of
-the top below comes from it.
+gcell), its detailed route (3,380 s, no router violation), its ECO passes
+(func +26.5 ps, shift 3,915 s, recover +9.9 ps, estimates), its ECO route
+(4,953 s, one M4 supply short left, which the ECO DRC stage cleared by
+its via-stack repair), its threshold pass (setup +8.0 ps at SS, func hold
++5.1 ps at FF; shift-mode hold -8.9 ps at FF before the post-route ECO)
+and the first round of its post-route ECO, and is in the second; it has
+not reached its final, so no figure of the top below comes from it. On the
+threshold pass's database the shift-mode hold of tap 7's FIFO entries from
+the `tap7_tdata` ports, which the post-route ECO leaves to other steps
+since they are no scan inputs, reads -6.8 ps at FF (record
+`restart_repairs`).
 
 The top signed before the RTL change (record `top_root_rebuild`, RTL of
 980ada8, lane of 04dce42) ended SIGNOFF OPEN with 28 passed and one
