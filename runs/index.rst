@@ -93,4 +93,6 @@ lane, restart repairs   461c718 SIGNOFF PASS      +13.1    0          +7.2   0  
 top on lane of 461c718  f1d6834 GRT               -21.7    -1,209.8   \      0        \     5,480         restart_repairs
 top on lane of 461c718  f1d6834 route             \        \          \      \        0     \             restart_repairs
 top on lane of 461c718  a6181f3 ECO func          +26.5    0          \      \        \     5,804         restart_repairs
+top on lane of 461c718  5aaf068 ECO route, DRC    \        \          \      \        1, 0  \             restart_repairs
+top on lane of 461c718  5aaf068 threshold pass    +8.0     0          +5.1   \        \     \             restart_repairs
 ======================= ======= ================= ======== ========== ====== ======== ===== ============= ====================
