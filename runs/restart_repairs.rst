@@ -142,3 +142,12 @@ is no scan input:
 
 The capture clock reaches that entry 90 ps after the port's reference pin, at
 the mean arrival of phase 3.
+
+After both rounds of the post-route ECO (round 1 route 1,503 s, round 2
+route 806 s) its shift step still reads 105 FIFO entries of tap 7 under zero
+shift-mode hold at FF, worst -6.9 ps at ``g_tap[7].u_tap_fifo.entry[288]_reg/D``,
+every one from a ``tap7_tdata`` port, and leaves them, since they are no
+scan inputs. The shift ECO had repaired them to +20.0 ps on the global
+route's parasitics. The clock ECO followed (its flat step 1,405 s); its route
+was running when this record was written, so the final and its sign-off are
+not read here.

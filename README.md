@@ -49,11 +49,13 @@ gcell), its detailed route (3,380 s, no router violation), its ECO passes
 (4,953 s, one M4 supply short left, which the ECO DRC stage cleared by
 its via-stack repair), its threshold pass (setup +8.0 ps at SS, func hold
 +5.1 ps at FF; shift-mode hold -8.9 ps at FF before the post-route ECO)
-and the first round of its post-route ECO, and is in the second; it has
-not reached its final, so no figure of the top below comes from it. On the
-threshold pass's database the shift-mode hold of tap 7's FIFO entries from
-the `tap7_tdata` ports, which the post-route ECO leaves to other steps
-since they are no scan inputs, reads -6.8 ps at FF (record
+and both rounds of its post-route ECO, and was in the route of its clock
+ECO at the end of this session's work; it has not reached its final, so
+no figure of the top below comes from it. After the post-route ECO, 105
+of tap 7's FIFO entries miss shift-mode hold at FF from the `tap7_tdata`
+ports, by up to 6.9 ps, which the post-route ECO leaves since they are no
+scan inputs: their clock comes through lane 3's tap clock tree, 90 ps
+after the mean phase-3 arrival that the ports' budget counts from (record
 `restart_repairs`).
 
 The top signed before the RTL change (record `top_root_rebuild`, RTL of
@@ -155,6 +157,11 @@ Beyond those, the following are open:
   clock net at lane 7's edge (record `lane_tree`, section 9); the ECO DRC
   stage now moves the cells of such a net off the lane's edge (commit
   c1d9053), which no repair has used yet;
+- the shift-mode hold of tap 7's FIFO entries from the `tap7_tdata`
+  ports (-6.9 ps at FF after the post-route ECO of the top in build): the
+  post-route ECO's shift step repairs scan inputs only, and the shift ECO's
+  repair on global-route parasitics left +20 ps that the extracted
+  parasitics take back;
 - the shift constraints' `scan_en` window and margins (Integration Notes,
   section 5) are estimates on the clock-tree database; lanes 3 and 7 take
   `scan_en` at their pins as a constant in the top's shift mode, since the
