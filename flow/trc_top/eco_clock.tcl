@@ -264,7 +264,7 @@ puts "ECO clock: cells added $added, wires cleared on $cleared nets"
 global_route -end_incremental {*}$incremental_bounds -verbose
 
 file delete -force $drc_report
-set_thread_count 8
+set_thread_count $route_threads
 set_routing_layers -signal $top_min_layer-$top_max_layer -clock $top_min_layer-$top_max_layer
 detailed_route \
     -output_drc           $drc_report \

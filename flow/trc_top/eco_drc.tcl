@@ -345,7 +345,7 @@ if {[llength $placement_markers]} {
     global_route -end_incremental -congestion_iterations 20 -allow_congestion -verbose
 
     file delete -force $report_dir/eco_drc_drc.rpt
-    set_thread_count 8
+    set_thread_count $route_threads
     set_routing_layers -signal $top_min_layer-$top_max_layer -clock $top_min_layer-$top_max_layer
     detailed_route \
         -output_drc           $report_dir/eco_drc_drc.rpt \

@@ -18,8 +18,9 @@
 #   hold   FF, func:  fewer delay buffers where the capture register's own
 #                     hold would fall under the floor;
 #   shift  FF, shift: the same for its shift-mode hold, and delay buffers
-#                     ahead of each scan input whose shift-mode hold is
-#                     under the floor.
+#                     ahead of each scan input, and of each data pin fed
+#                     from an input port, whose shift-mode hold is under
+#                     the floor.
 #
 # List lines, one change each:
 #   repeater NET X Y                     buffer at X Y (um) on NET
@@ -374,7 +375,8 @@ if {$step in {hold shift}} {
     set changes $kept
 }
 
-# Scan inputs under the floor of shift-mode hold
+# Scan inputs, and data pins fed from input ports, under the floor of
+# shift-mode hold
 if {$step eq "shift"} {
     set ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 5000 \
                   -endpoint_path_count 1 -slack_max $si_floor]
@@ -383,13 +385,23 @@ if {$step eq "shift"} {
         set pin [$path_end pin]
         set slack [get_property $path_end slack]
         set full [get_full_name $pin]
-        if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ne "SI"} {
-            puts $report [format "shift-mode hold %.1f ps at %s: not a scan input, not repaired here" $slack $full]
+        if {[$pin is_top_level_port]} {
+            puts $report [format "shift-mode hold %.1f ps at %s: an output port, not repaired here" $slack $full]
             continue
+        }
+        # A data pin is repaired here only where its path starts at an input
+        # port: the port's func budget leaves room for the delay buffers,
+        # which register-to-register paths need not have
+        if {[get_property $pin lib_pin_name] ne "SI"} {
+            set start [get_property $path_end startpoint]
+            if {![$start is_top_level_port]} {
+                puts $report [format "shift-mode hold %.1f ps at %s: not a scan input and not from a port, not repaired here" $slack $full]
+                continue
+            }
         }
         set count [expr {min($si_max_count, int(ceil(($si_floor - $slack) / $si_step)))}]
         set inst [sta::sta_to_db_inst [$pin instance]]
-        set name [$inst getName]/SI
+        set name [$inst getName]/[get_property $pin lib_pin_name]
         set index [lsearch -exact -index 1 $changes $name]
         if {$index >= 0 && [lindex $changes $index 0] eq "hold"} {
             set count [expr {max($count, [lindex $changes $index 2])}]

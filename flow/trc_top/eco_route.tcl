@@ -49,7 +49,7 @@ puts "ECO route: wires cleared on $cleared nets"
 # ----------------------------------------------------------------------------
 # A report left by an earlier run must not pass for this one's
 file delete -force $report_dir/eco_route_drc.rpt
-set_thread_count 8
+set_thread_count $route_threads
 set_routing_layers -signal $top_min_layer-$top_max_layer -clock $top_min_layer-$top_max_layer
 detailed_route \
     -output_drc           $report_dir/eco_route_drc.rpt \

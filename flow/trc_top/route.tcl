@@ -6,8 +6,8 @@ source $::env(FLOW_DIR)/trc_top/top.tcl
 
 load_stage $stage_dir/6_1_global_route.odb SS
 
-# The router scales with threads, so this stage takes eight
-set_thread_count 8
+# The router scales with threads, so this stage takes route_threads (top.tcl)
+set_thread_count $route_threads
 
 # ----------------------------------------------------------------------------
 # Detailed routing

@@ -8,6 +8,9 @@ set stage_dir   $::env(STAGE_DIR)
 set report_dir  $::env(REPORT_DIR)
 set lane_views  $::env(LANE_VIEW_DIR)
 set_thread_count $threads
+# Detailed routing scales with threads and takes most of the top's run
+# time, so its sessions take twelve, fixed so that a run repeats exactly
+set route_threads 12
 
 # Cells that only the RTL wrappers place, and the asynchronous reset flop of
 # the stagger counter, which the common list bars from mapping
