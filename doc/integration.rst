@@ -113,10 +113,13 @@ The tester drives the mode change as follows:
 4. Give the capture edges on ``clk_core`` and ``clk_link``, park both low
    again, and raise ``scan_en`` for the unload.
 
-Counted from the first rising ``scan_clk`` edge after ``scan_en`` changes,
-``shift_select`` changes within 1.5 to 4.5 cycles and the first phase-0 edge
-comes within 6 to 9 cycles, so step 2 waits 9 cycles. Step 3 waits at least 9
-``scan_clk`` cycles before the first capture edge.
+Counted from the first rising ``scan_clk`` edge after ``scan_en`` rises,
+``shift_select`` rises within 1.5 to 4.5 cycles and the first phase-0 edge
+comes within 6 to 9 cycles, so step 2 waits 9 cycles. Counted from the first
+rising ``scan_clk`` edge after ``scan_en`` falls, ``shift_select`` falls
+within 5.5 to 8.5 cycles (7.5 cycles with ``scan_en`` falling in the window
+below), so step 3 waits at least 9 ``scan_clk`` cycles before the first
+capture edge.
 
 In step 3 ``scan_en`` falls after the phase-3 edge of a group and before the
 next phase-0 edge, so that every phase gets the same number of pulses. The

@@ -872,15 +872,18 @@ A shift load and unload with a capture between them runs as follows:
 ``scan_en`` passes a two-stage synchronizer on ``scan_clk``, and the stagger
 control acts only on a falling ``scan_clk`` edge while the counter is in state
 00, which lies 1 ns from every phase edge. Counted from the first rising
-``scan_clk`` edge after ``scan_en`` changes, ``shift_select`` changes 1.5 to 4.5
+``scan_clk`` edge after ``scan_en`` rises, ``shift_select`` rises 1.5 to 4.5
 cycles later, and the first phase-0 edge comes 6 to 9 cycles later. On
 entering shift ``shift_select`` rises first and the gates open one 8 ns group
 later, so the first gated edge is always on phase 0. On leaving shift the gates
 close on ``scan_en`` itself, which enters each gate's enable unsynchronized,
-so no phase pulses after the scan enables have fallen. ``shift_select`` falls
-once the synchronized request has passed the control. The tester waits at
-least 9 ``scan_clk`` cycles after lowering ``scan_en`` before the first capture
-edge.
+so no phase pulses after the scan enables have fallen. The control's first
+step after the synchronized request falls closes its gate state, and
+``shift_select`` falls at its next step, one group later: 5.5 to 8.5 cycles
+after the first rising ``scan_clk`` edge that follows the fall of
+``scan_en``, and 7.5 cycles when ``scan_en`` falls in the window of step 3.
+The tester waits at least 9 ``scan_clk`` cycles after lowering ``scan_en``
+before the first capture edge.
 
 12 Resets
 =========

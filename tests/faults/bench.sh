@@ -36,7 +36,7 @@ PY
 
     files=$(python3 -c "import json; print(' '.join(json.load(open('designs/trc_top.json'))['files']))")
     files=${files//rtl\//$copy/rtl/}
-    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 4 \
+    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 3 \
             --top-module trc_top_tb $files tb/models/*.sv tb/trc_top_tb.sv \
             -v "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" -v "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
             -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
@@ -63,13 +63,13 @@ PY
 # Held solve of column 0 waits one slot early
 # ----------------------------------------------------------------------------
 # The left-halo condition moves from the slot of column 1 to that of column 0
-expect_fail held_solve_early trc_lane_input.sv 243 "(column_next != 9'd1)" "(column_next != 9'd0)" halo \
+expect_fail held_solve_early trc_lane_input.sv 252 "(column_next != 9'd1)" "(column_next != 9'd0)" halo \
     "ERROR .*lane 5 had not accepted row 3 column 0 of frame 0"
 
 # ----------------------------------------------------------------------------
 # Row 0 waits for room in the record FIFO
 # ----------------------------------------------------------------------------
-expect_fail row0_needs_credit trc_lane_input.sv 244 "(~target_valid | credit_available)" "(credit_available)" \
+expect_fail row0_needs_credit trc_lane_input.sv 253 "(~target_valid | credit_available)" "(credit_available)" \
     backpressure "ERROR .*lane 0 accepted [0-9]+ pixels of frame 4 with its record FIFO full, not 514"
 
 # ----------------------------------------------------------------------------
