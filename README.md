@@ -197,8 +197,13 @@ Beyond those, the following are open:
   `restart`, and a clear lasts about 20 core edges, so `window_valid`'s
   clear condition stuck at 0 is masked, which no stimulus at the top's
   ports can show; and the stagger counter's `lag` inverted, which moves
-  the phases only while `scan_en` is high, and no bench run shifts (the
-  RTL has no scan chains) so none shows it;
+  the phases only while `scan_en` is high. In the RTL the phases reach no
+  port (the RTL has no scan chains and ties `scan_out` low), and sign-off's
+  bench may not reach inside the design: a bench check that read the
+  stagger's outputs by hierarchical name caught the mutant in a trial and
+  was refused by sign-off's design check (`bench/inside`), so it is not
+  in the bench. The phase order and pulse counts are checked on the
+  netlist by the gate-level shift simulation (`shift_sim`);
 - IR from windowed activity at full pixel rate;
 - the lane's scan stage keeps its own copies of the procedures that
   `flow/scan_common.tcl` now shares, and the two levels' stream, final and
