@@ -151,3 +151,45 @@ scan inputs. The shift ECO had repaired them to +20.0 ps on the global
 route's parasitics. The clock ECO followed (its flat step 1,405 s); its route
 was running when this record was written, so the final and its sign-off are
 not read here.
+
+Build of b187e83
+----------------
+
+The whole build again, from synthesis, on a new machine, with the
+post-route ECO's shift step extended to data pins fed from input ports and
+the top's routing sessions on twelve threads (commit b187e83). The lane's
+build and its sign-off repeat the figures above exactly (SIGNOFF PASS, 28
+passed, setup +13.077 ps at SS, hold +7.219 ps at FF).
+
+Top stage times: placement 145 s, scan 40 s, tree 264 s, global route 93 s
+(WNS -21.7 ps, 0 overflowing gcells), detailed route 3,165 s (0
+violations), func ECO 171 s (+26.5 ps), shift pass 3,484 s (2,654
+shift-mode hold endpoints, WNS -34.6 ps before it), recover pass 732 s
+(+9.9 ps), ECO route 5,295 s (1 violation after its 12th iteration), ECO DRC
+38 s (4 supply shapes of one via stack removed), threshold pass: setup
+-13.9 ps to +8.0 ps at SS (59 cells to SLVT), func hold +5.1 ps at FF,
+shift-mode hold -8.9 ps to -6.8 ps at FF (198 misses, 23 cells to RVT).
+Every figure up to here equals the build before; twelve routing threads
+changed neither the route's result nor its time much (3,165 s against
+3,380 s, and 5,295 s against 4,953 s for the ECO route, whose late
+iterations run on few threads).
+
+Post-route ECO, round 1: the shift step found 412 endpoints under 10 ps of
+shift-mode hold at FF and listed 384 delay-buffer changes, 343 of them at
+data pins fed from input ports (342 FIFO entries and one write pointer, the
+worst ``g_tap[7].u_tap_fifo.entry[288]_reg/D`` at -6.8 ps with two
+buffers) and 41 at scan inputs, plus 4 repeaters of the setup step. The
+route of its 506 new cells took 1,303 s with no violation. Round 2: the
+shift step found 31 endpoints under 10 ps, the FIFO entries of tap 7 at
++9.2 ps and more, and listed 3 changes (route 1,262 s, no violation). It
+leaves, as not repaired here:
+
+.. code-block:: text
+
+   shift-mode hold -1.2 ps at g_tap[6].u_tap_fifo.u_read_pointer_sync.first_stage[0]_reg/D: not a scan input and not from a port
+   shift-mode hold -1.1 ps at scan_out[146]: an output port
+   shift-mode hold  0.0 ps at g_tap[6].u_tap_fifo.u_read_pointer_sync.first_stage[1]_reg/D: not a scan input and not from a port
+
+Round 2's setup step reads no endpoint under 5 ps of setup at SS and one
+net over the slew limit (``lane_cfg_data[11]``, three pins), which it does
+not repair.

@@ -40,23 +40,28 @@ equal pulses on every phase again (32face3, record `shift_sim`).
 The lane of 461c718 is signed off: `signoff run signoff/trc_lane.toml
 --record` in its build folder gives SIGNOFF PASS (28 passed, 6 not
 applicable; setup +13.1 ps at SS, hold +7.2 ps at FF, 32.871 mW, static
-IR 0.216%). Its flow is that of 37f6f74 (record `lane_tree`).
+IR 0.216%). Its flow is that of 37f6f74 (record `lane_tree`). The build of
+b187e83 built it again from synthesis and its sign-off gave the same
+verdict and figures.
 
-The top on that lane (build from f1d6834 onward, flow of 5aaf068) has
-passed its global route (WNS -21.7 ps, TNS -1,209.8 ps, no overflowing
-gcell), its detailed route (3,380 s, no router violation), its ECO passes
-(func +26.5 ps, shift 3,915 s, recover +9.9 ps, estimates), its ECO route
-(4,953 s, one M4 supply short left, which the ECO DRC stage cleared by
-its via-stack repair), its threshold pass (setup +8.0 ps at SS, func hold
-+5.1 ps at FF; shift-mode hold -8.9 ps at FF before the post-route ECO)
-and both rounds of its post-route ECO, and was in the route of its clock
-ECO at the end of this session's work; it has not reached its final, so
-no figure of the top below comes from it. After the post-route ECO, 105
-of tap 7's FIFO entries miss shift-mode hold at FF from the `tap7_tdata`
-ports, by up to 6.9 ps, which the post-route ECO leaves since they are no
-scan inputs: their clock comes through lane 3's tap clock tree, 90 ps
-after the mean phase-3 arrival that the ports' budget counts from (record
-`restart_repairs`).
+The top on that lane, in the build of b187e83 (record `restart_repairs`,
+section "Build of b187e83"), passed its global route (WNS -21.7 ps, no
+overflowing gcell), its detailed route (3,165 s, no violation), its ECO
+passes (func +26.5 ps, shift 3,484 s, recover +9.9 ps, estimates), its ECO
+route (5,295 s, one M4 supply short, cleared by the ECO DRC stage), its
+threshold pass (setup +8.0 ps at SS, func hold +5.1 ps at FF, shift-mode
+hold -6.8 ps at FF) and both rounds of its post-route ECO, whose shift step
+now also delays data pins fed from input ports: round 1 put 506 delay
+buffers ahead of 343 such pins and 41 scan inputs, and tap 7's FIFO
+entries then read +9.2 ps or more of shift-mode hold at FF. Round 2's
+lists leave two shift-mode hold misses at FF that the post-route ECO does
+not repair: -1.2 ps at `g_tap[6].u_tap_fifo.u_read_pointer_sync.first_stage[0]_reg/D`,
+a data pin fed from a register, and -1.1 ps at the port `scan_out[146]`.
+Up to the threshold pass its figures equal those of the build before
+(f1d6834 onward), whose routes ran on eight threads. The top's clock ECO
+was running, and a final from its post-route ECO's database was in
+sign-off, when this was written; no top figure below comes from this
+build.
 
 The top signed before the RTL change (record `top_root_rebuild`, RTL of
 980ada8, lane of 04dce42) ended SIGNOFF OPEN with 28 passed and one
@@ -157,11 +162,10 @@ Beyond those, the following are open:
   clock net at lane 7's edge (record `lane_tree`, section 9); the ECO DRC
   stage now moves the cells of such a net off the lane's edge (commit
   c1d9053), which no repair has used yet;
-- the shift-mode hold of tap 7's FIFO entries from the `tap7_tdata`
-  ports (-6.9 ps at FF after the post-route ECO of the top in build): the
-  post-route ECO's shift step repairs scan inputs only, and the shift ECO's
-  repair on global-route parasitics left +20 ps that the extracted
-  parasitics take back;
+- the shift-mode hold at FF of data pins fed from registers, such as the
+  tap FIFOs' synchronizer first stages (-1.2 ps at tap 6's read pointer
+  in the build of b187e83): the post-route ECO's shift step delays scan
+  inputs and data pins fed from input ports only;
 - the shift constraints' `scan_en` window and margins (Integration Notes,
   section 5) are estimates on the clock-tree database; lanes 3 and 7 take
   `scan_en` at their pins as a constant in the top's shift mode, since the
