@@ -208,7 +208,8 @@ $(TOP_DIR)/6_7_eco_vt.odb: $(TOP_DIR)/6_7_eco_vt.stamp $(TOP_DIR)/6_6_eco_drc.od
 
 # Post-route ECO: a change list from the threshold pass's database, one
 # corner and mode a session (clock-pin slew at TT, setup and slew at SS,
-# hold at FF, shift-mode hold at FF), then the changes and a route of the
+# hold at FF, shift-mode hold at FF, func setup at SS of the data pins
+# that the shift step would delay), then the changes and a route of the
 # changed nets in the existing wiring, in two rounds. The router can stop
 # on a pin with no access point on a net that the ECO did not change
 # (DRT-1231); that net then loses its wires too, in a new session, up to
@@ -237,6 +238,7 @@ define eco_post_round
 	$(call top_openroad,eco_post_list,ECO_POST_ROUND=$(1) ECO_POST_STEP=setup,_setup_$(1))
 	$(call top_openroad,eco_post_list,ECO_POST_ROUND=$(1) ECO_POST_STEP=hold,_hold_$(1))
 	$(call top_openroad,eco_post_list,ECO_POST_ROUND=$(1) ECO_POST_STEP=shift,_shift_$(1))
+	$(call top_openroad,eco_post_list,ECO_POST_ROUND=$(1) ECO_POST_STEP=confirm,_confirm_$(1))
 	$(call eco_route_attempts,eco_post,ECO_POST_ROUND=$(1),$(TOP_DIR)/6_8_eco_post_clear_$(1).txt,eco_post_$(1))
 endef
 

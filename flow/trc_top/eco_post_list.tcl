@@ -18,14 +18,19 @@
 #   hold   FF, func:  fewer delay buffers where the capture register's own
 #                     hold would fall under the floor;
 #   shift  FF, shift: the same for its shift-mode hold, and delay buffers
-#                     ahead of each scan input, and of each data pin fed
-#                     from an input port, whose shift-mode hold is under
-#                     the floor.
+#                     ahead of each scan input whose shift-mode hold is
+#                     under the floor; a data pin under the floor is
+#                     listed for the confirm step;
+#   confirm SS, func: each listed data pin keeps its delay buffers where
+#                     its func setup keeps the floor with them, and is
+#                     left otherwise.
 #
 # List lines, one change each:
 #   repeater NET X Y                     buffer at X Y (um) on NET
 #   skew     REGISTER STEPS              STEPS delay buffers ahead of CLK
 #   hold     PIN COUNT                   COUNT delay buffers ahead of PIN
+#   check    PIN COUNT                   a data pin's hold buffers, before
+#                                        the confirm step reads its setup
 
 source $::env(FLOW_DIR)/trc_top/top.tcl
 
@@ -35,7 +40,8 @@ switch $step {
     setup { set corner SS; set sdc func }
     hold  { set corner FF; set sdc func }
     shift { set corner FF; set sdc shift }
-    default { error "ECO_POST_STEP is clock, setup, hold or shift, not $step" }
+    confirm { set corner SS; set sdc func }
+    default { error "ECO_POST_STEP is clock, setup, hold, shift or confirm, not $step" }
 }
 # Two rounds (ECO_POST_ROUND): the second starts from the first's routed
 # result, whose parasitics its first step extracts
@@ -64,6 +70,9 @@ set launch_margin    10.0
 set si_floor         10.0
 set si_step          10.0
 set si_max_count     4
+# A data pin's delay buffer (BUFx2, RVT) counts 30 ps at SS in the confirm
+# step, more than it adds, so that the setup check errs safe
+set data_step_ss     30.0
 # Sign-off's clock-pin slew limit is 60 ps at TT; 5 ps stay for the route
 set clock_slew_floor 55.0
 
@@ -159,7 +168,7 @@ if {$step ne "clock"} {
     set channel [open $list_file]
     foreach line [split [string trim [read $channel]] \n] {
         if {$line eq "" || [string match #* $line]} continue
-        if {[lindex $line 0] ni {repeater skew hold} || [llength $line] != [dict get {repeater 4 skew 3 hold 3} [lindex $line 0]]} {
+        if {[lindex $line 0] ni {repeater skew hold check} || [llength $line] != [dict get {repeater 4 skew 3 hold 3 check 3} [lindex $line 0]]} {
             error "ECO post ($step): unparsed line in $list_file: $line"
         }
         lappend changes $line
@@ -389,28 +398,51 @@ if {$step eq "shift"} {
             puts $report [format "shift-mode hold %.1f ps at %s: an output port, not repaired here" $slack $full]
             continue
         }
-        # A data pin is repaired here only where its path starts at an input
-        # port: the port's func budget leaves room for the delay buffers,
-        # which register-to-register paths need not have
+        # A delay buffer ahead of a data pin also delays its func paths: the
+        # confirm step reads their setup before it is kept
+        set kind hold
         if {[get_property $pin lib_pin_name] ne "SI"} {
-            set start [get_property $path_end startpoint]
-            if {![$start is_top_level_port]} {
-                puts $report [format "shift-mode hold %.1f ps at %s: not a scan input and not from a port, not repaired here" $slack $full]
-                continue
-            }
+            set kind check
         }
         set count [expr {min($si_max_count, int(ceil(($si_floor - $slack) / $si_step)))}]
         set inst [sta::sta_to_db_inst [$pin instance]]
         set name [$inst getName]/[get_property $pin lib_pin_name]
         set index [lsearch -exact -index 1 $changes $name]
-        if {$index >= 0 && [lindex $changes $index 0] eq "hold"} {
+        if {$index >= 0 && [lindex $changes $index 0] in {hold check}} {
             set count [expr {max($count, [lindex $changes $index 2])}]
-            set changes [lreplace $changes $index $index [list hold $name $count]]
+            set changes [lreplace $changes $index $index [list $kind $name $count]]
         } else {
-            lappend changes [list hold $name $count]
+            lappend changes [list $kind $name $count]
         }
-        puts $report [format "%s: shift-mode hold %.1f ps, %d delay buffers" $full $slack $count]
+        if {$kind eq "hold"} {
+            puts $report [format "%s: shift-mode hold %.1f ps, %d delay buffers" $full $slack $count]
+        } else {
+            puts $report [format "%s: shift-mode hold %.1f ps, %d delay buffers if its func setup allows" $full $slack $count]
+        }
     }
+}
+
+# Data pins of the shift step: kept where the func setup at SS keeps the
+# floor with the delay buffers
+if {$step eq "confirm"} {
+    set kept {}
+    foreach change $changes {
+        lassign $change kind name count
+        if {$kind ne "check"} {
+            lappend kept $change
+            continue
+        }
+        set setup [worst_at max -to [get_pins $name]]
+        set needed [expr {$count * $data_step_ss + $setup_floor}]
+        if {$setup >= $needed} {
+            lappend kept [list hold $name $count]
+            puts $report [format "%s: func setup %s ps at SS, %d delay buffers kept" $name \
+                              [expr {$setup >= 1e9 ? "unconstrained" : [format %.1f $setup]}] $count]
+        } else {
+            puts $report [format "%s: func setup %.1f ps at SS under %.1f ps, left without delay buffers" $name $setup $needed]
+        }
+    }
+    set changes $kept
 }
 
 # ----------------------------------------------------------------------------
@@ -422,7 +454,7 @@ foreach change $changes {
     puts $channel $change
 }
 close $channel
-set counts [dict create repeater 0 skew 0 hold 0]
+set counts [dict create repeater 0 skew 0 hold 0 check 0]
 foreach change $changes {
     dict incr counts [lindex $change 0]
 }
