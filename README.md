@@ -164,8 +164,16 @@ Beyond those, the following are open:
   c1d9053), which no repair has used yet;
 - the shift-mode hold at FF of data pins fed from registers, such as the
   tap FIFOs' synchronizer first stages (-1.2 ps at tap 6's read pointer
-  in the build of b187e83): the post-route ECO's shift step delays scan
-  inputs and data pins fed from input ports only;
+  in the build of b187e83), which that build's post-route ECO left: its
+  shift step delayed scan inputs and data pins fed from input ports only.
+  Commit b4d5abf lists every data pin under the floor and adds a confirm step
+  (func setup at SS) that keeps a pin's delay buffers only where its setup
+  keeps 5 ps with 30 ps counted for each buffer; run on a copy of round
+  1's database of that build, round 2 kept all 28 such pins (the worst
+  setup 39.8 ps at `g_tap[3].u_pixel_route.middle_data[8]_reg/D`, the
+  synchronizer first stages 670 ps and more). No full build has run it
+  yet, and no pin was refused in that run, so the refusing branch has not
+  run;
 - the shift constraints' `scan_en` window and margins (Integration Notes,
   section 5) are estimates on the clock-tree database; lanes 3 and 7 take
   `scan_en` at their pins as a constant in the top's shift mode, since the
@@ -228,7 +236,8 @@ Beyond those, the following are open:
   `eco_post_list.tcl` holds a fourth copy of `hold_open_clock_gates`, and
   `eco_post.tcl` the ECO's lock, legalize and unlock sequence. The clock
   ECO's `eco_clock_list.tcl` holds a fifth copy of `hold_open_clock_gates`
-  and of `worst_at`, and `eco_clock.tcl` repeats `eco_post.tcl`'s
+  and of `worst_at`, its setup step the shape of the post-route ECO's
+  confirm step, and `eco_clock.tcl` repeats `eco_post.tcl`'s
   legalization, wire clearing and route; its summary's first line names
   the source database by a handle (a variable of its port code reuses the
   name). The slew ECO's `eco_slew.tcl` repeats the clock ECO's and the
