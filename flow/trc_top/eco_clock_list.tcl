@@ -78,12 +78,14 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 set clock_tree_built 1
-read_top_sdc constraints/trc_top_$sdc.sdc
 set_flow_rc
 if {![file exists $spef]} {
     error "ECO clock ($step): the parasitics $spef (eco_clock_extract.tcl) are missing"
 }
 read_spef -corner $corner $spef
+# The parasitics come before the SDC, as in sign-off: the port budgets'
+# reference pins are chosen at the mean clock arrival when the SDC is read
+read_top_sdc constraints/trc_top_$sdc.sdc
 
 # As in eco_post_list.tcl: an ICG enable held at 1 becomes a don't-care
 proc hold_open_clock_gates {} {

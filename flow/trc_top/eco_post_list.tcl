@@ -78,7 +78,6 @@ set clock_slew_floor 55.0
 
 load_stage_corners $stage_dir/$source.odb [list $corner]
 set clock_tree_built 1
-read_top_sdc constraints/trc_top_$sdc.sdc
 set_flow_rc
 if {$round > 1 && $step eq "clock"} {
     # The kit has one set of extraction rules, which serves every corner
@@ -87,6 +86,9 @@ if {$round > 1 && $step eq "clock"} {
     write_spef $stage_dir/$spef.spef
 }
 read_spef -corner $corner $stage_dir/$spef.spef
+# The parasitics come before the SDC, as in sign-off: the port budgets'
+# reference pins are chosen at the mean clock arrival when the SDC is read
+read_top_sdc constraints/trc_top_$sdc.sdc
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 

@@ -42,13 +42,15 @@ set group_reach 60.0
 
 load_stage_corners $stage_dir/$source.odb $corners
 set clock_tree_built 1
-read_top_sdc constraints/trc_top_func.sdc
 if {![file exists $spef]} {
     error "ECO slew: the parasitics $spef are missing"
 }
 foreach corner $corners {
     read_spef -corner $corner $spef
 }
+# The parasitics come before the SDC, as in sign-off: the port budgets'
+# reference pins are chosen at the mean clock arrival when the SDC is read
+read_top_sdc constraints/trc_top_func.sdc
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set db    [ord::get_db]

@@ -49,9 +49,11 @@ set path_limit  2000
 
 load_stage_corners $stage_dir/$source.odb [list $corner]
 set clock_tree_built 1
-read_top_sdc constraints/trc_top_$sdc.sdc
 set_flow_rc
 read_spef -corner $corner $stage_dir/$spef.spef
+# The parasitics come before the SDC, as in sign-off: the port budgets'
+# reference pins are chosen at the mean clock arrival when the SDC is read
+read_top_sdc constraints/trc_top_$sdc.sdc
 set block [ord::get_db_block]
 
 # As in eco.tcl: an ICG whose enable is held at 1, as the scan enable

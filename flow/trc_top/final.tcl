@@ -88,13 +88,15 @@ write_verilog -remove_cells $fillers $stage_dir/6_final.v
 # ----------------------------------------------------------------------------
 # The kit has one set of extraction rules, which serves both corners.
 set clock_tree_built 1
-read_top_sdc constraints/trc_top_func.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/6_final.spef
 foreach corner {SS FF} {
     read_spef -corner $corner $stage_dir/6_final.spef
 }
+# The parasitics come before the SDC, as in sign-off: the port budgets'
+# reference pins are chosen at the mean clock arrival when the SDC is read
+read_top_sdc constraints/trc_top_func.sdc
 
 report_top_figures $report_dir/final.txt
 report_top_timing $report_dir/final_timing.txt

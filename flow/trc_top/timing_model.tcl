@@ -10,8 +10,10 @@ set corner $::env(VIEW_CORNER)
 
 load_stage $stage_dir/6_final.odb $corner
 set clock_tree_built 1
-read_top_sdc constraints/trc_top_func.sdc
 read_spef $stage_dir/6_final.spef
+# The parasitics come before the SDC, as in sign-off: the port budgets'
+# reference pins are chosen at the mean clock arrival when the SDC is read
+read_top_sdc constraints/trc_top_func.sdc
 
 # The inputs are driven ideally here, because write_timing_model would add
 # the SDC's driving cell to every arc of the view.
