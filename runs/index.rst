@@ -96,4 +96,5 @@ top on lane of 461c718  a6181f3 ECO func          +26.5    0          \      \  
 top on lane of 461c718  5aaf068 ECO route, DRC    \        \          \      \        1, 0  \             restart_repairs
 top on lane of 461c718  5aaf068 threshold pass    +8.0     0          +5.1   \        \     \             restart_repairs
 top on lane of 461c718  b187e83 post-route ECO    \        \          \      \        0     \             restart_repairs
+top on lane of 461c718  55fe60f SIGNOFF FAIL      -1.3     -1.3       -21.5  \        \     \             restart_repairs
 ======================= ======= ================= ======== ========== ====== ======== ===== ============= ====================

@@ -193,3 +193,53 @@ leaves, as not repaired here:
 Round 2's setup step reads no endpoint under 5 ps of setup at SS and one
 net over the slew limit (``lane_cfg_data[11]``, three pins), which it does
 not repair.
+
+Sign-off of a final without the clock and slew ECOs. In a second checkout
+(55fe60f, the same flow and constraints as b187e83) the final was built from
+round 2's database (``TOP_FINAL_SOURCE=6_8_eco_post``; final 129 s) and
+``signoff run signoff/trc_top.toml -j 3`` read it. Its lines, DRC and the
+checks after ``gatesim`` left out where the run had not reached them when
+this was written:
+
+.. code-block:: text
+
+   PASS  lock, size, placement, structure, design, grid, equiv, lvs, routing, macros, crossings,
+         power, coverage, bench, parasitics, corners, rtl, gatesim
+   OPEN  ir           drop/VDD: 2.9565 % (at most 2), drop/VSS: 2.876 %   [the tool: row]
+   FAIL  electrical   slew/func/SS: 1 pins over; worst _24065_/Y 0.3403 ns (at most 0.32)
+   FAIL  slack        setup/func/SS: -0.001297 ns, cov_tdata[27] to u_coverage_split.beat_data[27]_reg/D; 1 endpoint
+                      hold/shift/SS: -0.013757 ns, tap2_tdata[4] to g_tap[2].u_tap_fifo.entry[114]_reg/D; 8 endpoints
+                      hold/shift/TT: -0.015805 ns, tap6_tdata[7] to g_tap[6].u_tap_fifo.entry[95]_reg/D; 11 endpoints
+                      hold/shift/FF: -0.021544 ns, tap6_tdata[7] to g_tap[6].u_tap_fifo.entry[95]_reg/D; 296 endpoints
+   FAIL  clocks       port_skew/func/SS/clk_core: 0.05674 ns (at most 0.04715), g_tap[6].u_pixel_route.u_lane_stage.skid_data[4]_reg/CLK
+                      at 0.4821, mean 0.4254; 2 of 334 port registers over (also TT, FF and capture)
+   PASS  exceptions, constrained, sdc
+
+``make check-chains-top`` passed (164 chains of 227 to 247 flops, 8.8%;
+phases 24.8% to 25.2%) and ``make shift-sim-top`` passed on that final
+(251 and 502 pulses on each phase, 0, 2, 4 and 6 ns after each group
+start, every chain shifts, capture between loads).
+
+Why the flow missed the tap paths. A probe session loaded that final with
+sign-off's own FF parasitics and the shift SDC, as the flow's sessions do,
+and read +13.0 ps at ``g_tap[6].u_tap_fifo.entry[95]_reg/D`` where sign-off
+reads -21.5 ps. The data arrival differs by 34.6 ps: the port's input delay
+counts from a reference pin that ``at_mean_arrival`` chooses when the SDC is
+read, the register whose clock arrival is nearest the mean. The flow read
+its SDC before its parasitics, so the choice was made on arrivals without
+wires: ``g_tap[6].u_tap_fifo.entry[110]_reg/CLK`` for phase 2, where
+sign-off, which reads its parasitics first, chooses
+``u_defect_merge.g_input[6].data[62]_reg/CLK`` (357.5 ps at FF, the phase's
+mean over 2,077 registers). Commit 8a5cd79 reads the parasitics before the
+SDC in the post-route ECO's list, threshold, clock-ECO list, slew ECO,
+final, mode SDC and timing-view sessions. Two checks of the new order on
+this build's databases: the resolved shift SDC written by ``mode_sdc.tcl``
+on the final names the same four reference pins as sign-off's SS session;
+the post-route ECO's shift step on round 1's database reads -21.5 ps at
+that FIFO entry, as sign-off does, and lists 587 endpoints under its
+10 ps floor (31 with the old order). The sessions that estimate
+parasitics (placement to global route, the ECO passes) and the lane's
+sessions keep the old order.
+
+The clock ECO of the full build was stopped in its route (its list steps
+had run), so no final after it was made in this build.

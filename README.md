@@ -26,8 +26,8 @@ same final).
 
 ## Status
 
-**The block is not signed off: the top of the present RTL is being
-built.** Commit 461c718 changed the RTL of both levels: a lane keeps the
+**The block is not signed off: the first final of the top of the
+present RTL fails sign-off.** Commit 461c718 changed the RTL of both levels: a lane keeps the
 stream entries it has taken through `restart`, frame numbers count the
 FRAME_START packets taken at the coverage port, a frame begins only on a
 FRAME_START of at least two rows in IDLE, and the stagger control's
@@ -58,10 +58,31 @@ lists leave two shift-mode hold misses at FF that the post-route ECO does
 not repair: -1.2 ps at `g_tap[6].u_tap_fifo.u_read_pointer_sync.first_stage[0]_reg/D`,
 a data pin fed from a register, and -1.1 ps at the port `scan_out[146]`.
 Up to the threshold pass its figures equal those of the build before
-(f1d6834 onward), whose routes ran on eight threads. The top's clock ECO
-was running, and a final from its post-route ECO's database was in
-sign-off, when this was written; no top figure below comes from this
-build.
+(f1d6834 onward), whose routes ran on eight threads.
+
+A final of that build from its post-route ECO's database
+(`TOP_FINAL_SOURCE=6_8_eco_post`, without the clock and slew ECOs, in a
+second checkout of 55fe60f) went to `signoff run signoff/trc_top.toml`:
+of the checks that had run when this was written, all passed but four. Slack: func and capture setup
+-1.3 ps at SS (`cov_tdata[27]` to `u_coverage_split.beat_data[27]_reg/D`,
+one endpoint), and shift-mode hold at SS, TT and FF (-21.5 ps at FF,
+`tap6_tdata[7]` to `g_tap[6].u_tap_fifo.entry[95]_reg/D`, 296 endpoints
+at FF); electrical: one pin over the slew limit (0.340 ns against 0.32 at
+SS), which the slew ECO repairs in the full flow; clocks: port skew
+of `clk_core` at two of 334 port registers (tap 6's lane-stage skid
+registers, 56.7 ps from the mean against 47.2 ps at SS), the kind of late
+top register that the clock ECO pulls earlier; ir: the `tool:` row
+below (2.9565% on VDD, 2.876% on VSS). Chain check and gate-level shift
+simulation pass on that final (164 chains, 251 and 502 pulses on each
+phase). The flow read those tap paths 34.6 ps more optimistically than
+sign-off, because each of its sessions read the SDC before the
+parasitics, so the port budgets' reference pin (the register at the mean
+clock arrival) was chosen on arrivals without wires; sign-off reads its
+parasitics first. Commit 8a5cd79 reads the parasitics before the SDC in every
+top session that has extracted parasitics (record `restart_repairs`,
+section "Build of b187e83"); no build has run it yet. The clock ECO of the
+full build was stopped in its route, so no figure comes from a final
+after it.
 
 The top signed before the RTL change (record `top_root_rebuild`, RTL of
 980ada8, lane of 04dce42) ended SIGNOFF OPEN with 28 passed and one
@@ -154,14 +175,29 @@ neither wrapped nor repeated by these checks.
 Every miss of a check that runs stands in `signoff/pending` with its figure.
 Beyond those, the following are open:
 
-- the top of the present RTL has not reached its final, so the top's
-  sign-off, flat timing and insertion, SLVT share, IR, chain check and
-  shift simulation on its final are not run; the rows above that name the
-  previous design are not figures of this one. The top of b73015d on the
+- the top of the present RTL is not signed off. Its only final so far
+  (post-route ECO's database of the build of b187e83, without the clock
+  and slew ECOs) fails sign-off's slack (shift-mode hold -21.5 ps at FF
+  at the tap FIFO entries, func setup -1.3 ps at one coverage input),
+  its slew limit on one pin and the port skew of two registers; the flow's fix of the reference pins
+  (8a5cd79) and the confirm step (b4d5abf) have not run in a build. Flat
+  timing and insertion, SLVT share and IR on the present design are not
+  run; the rows above that name the previous design are not figures of
+  this one. The top of b73015d on the
   lane of 37f6f74 stopped in its ECO DRC stage on an M6 short of a gated
   clock net at lane 7's edge (record `lane_tree`, section 9); the ECO DRC
   stage now moves the cells of such a net off the lane's edge (commit
   c1d9053), which no repair has used yet;
+- a full build of the top takes about six hours after the lane's half
+  hour (build of b187e83: detailed route 3,165 s, shift ECO 3,484 s, ECO
+  route 5,295 s, post-route ECO 2,565 s of routing), and sign-off over
+  an hour at three jobs, so a build and its sign-off from an empty build folder do
+  not fit one working session of eight hours;
+- the flow's sessions that estimate parasitics (placement to global
+  route, the ECO's func, shift and recover passes) and every lane session
+  still read the SDC before the parasitics, so their port budgets count
+  from a reference pin chosen on arrivals without wires; the lane passes
+  sign-off as built;
 - the shift-mode hold at FF of data pins fed from registers, such as the
   tap FIFOs' synchronizer first stages (-1.2 ps at tap 6's read pointer
   in the build of b187e83), which that build's post-route ECO left: its
