@@ -243,3 +243,8 @@ sessions keep the old order.
 
 The clock ECO of the full build was stopped in its route (its list steps
 had run), so no final after it was made in this build.
+
+The lane's own checks on its final of this build: ``make check-chains-lane``
+passed (16 chains of 246 to 247 flops, 3,947 flops, one phase) and ``make
+shift-sim-lane`` passed (251 and 502 pulses on each phase). Both scan
+stages wrote the committed chain maps again without a change.

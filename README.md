@@ -114,8 +114,8 @@ record in `runs/`, or one of the project's own checks.
 | top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | previous design (RTL of 980ada8): 269.5 ps to a lane pin, pins 22.7 ps apart (column 1 behind the ECO's column delay), flat on the final of the root rebuild; the top's registers 45.1 ps from the mean lane sink against the plan's 30 ps (323.2 ps, 19.2 ps apart, on the clock ECO's final before) | `make clock-insertion` (`top_root_rebuild`, `top_clock_eco`) | open for the present design |
 | top routing | no overflow, no router violation | previous design (RTL of 980ada8): no overflowing gcell; detailed route, ECO route, post-route ECO, clock ECO and slew ECO routes with no violation; the ECO's repair found no marker; DRC and LVS pass in sign-off | `top_root_rebuild`, `signoff run` | open for the present design |
 | top sign-off, flat timing | SIGNOFF PASS, no negative slack | previous design (RTL of 980ada8): sign-off: SIGNOFF OPEN, 28 passed, ir open; slack passes in every mode and corner (setup +6.4 ps at SS, hold +4.9 ps func and +4.2 ps shift at FF); flat: func and capture setup +4.4 ps SS, hold +10.9 ps SS and +8.0 ps FF; shift-mode setup +469.3 ps and hold +29.1 ps at SS, hold +4.2 ps at FF | `signoff run`, `make flat-timing-*` (`top_root_rebuild`) | open for the present design |
-| scan chains | at most 300 flops, within 10%, no phase over 30% | previous design (RTL of 980ada8): 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `make check-chains-top` (both levels) on the final databases of the root rebuild, with the maps of its build (`top_root_rebuild`, commit 96fbe07); the maps at this commit are those of the build of f1d6834 (both levels) | open for the present design |
-| shift simulation | every chain shifts, capture between loads, equal pulses on every phase | PASS on the lane of 461c718 (251 and 502 pulses on each phase) and on the top's clock-tree netlist of its build (164 chains); the restored equal-pulse check fails on the bench of 980ada8 ([251, 251, 250, 250]) | `shift_sim` section 2 | met on the lane; the top's final not yet run |
+| scan chains | at most 300 flops, within 10%, no phase over 30% | present design (build of b187e83, first final): 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%; previous design (RTL of 980ada8): 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2%, no lockup needed | `make check-chains-top` (both levels) on the final databases of the root rebuild, with the maps of its build (`top_root_rebuild`, commit 96fbe07); `make check-chains-lane check-chains-top` on the lane's final and the top's first final of the build of b187e83, whose scan stages wrote the maps at this commit again unchanged (`restart_repairs`) | met on the top's first final of the present design |
+| shift simulation | every chain shifts, capture between loads, equal pulses on every phase | PASS on the lane of 461c718 (251 and 502 pulses on each phase; its build of b187e83 again) and on the top's first final of the build of b187e83 (post-route ECO's database; 164 chains, 251 and 502 pulses on each phase, 0, 2, 4 and 6 ns after each group start); the restored equal-pulse check fails on the bench of 980ada8 ([251, 251, 250, 250]) | `make shift-sim-lane`, `make shift-sim-top` (`restart_repairs`, build of b187e83; `shift_sim` section 2) | met |
 | phase-gate enables, shift | every timing exception written, hold met in shift | `gate_state` to the gate enables setup +814.4 ps at SS; `scan_en` with its 0.5 to 1.0 ns window: hold at the scan enables +178.7 ps SS and +318.0 ps FF, setup at phase gate 0 +495.3 ps SS (estimates on the clock-tree database, placement parasitics) | `shift_constraints`, commit a6181f3; `signoff run --early` on the synthesized top passes | estimate met; sign-off of the top not run |
 | `scan_en` multicycle of the flow constraints | a proof or a bench assertion | asserted by the shift bench at both levels, and seen failing with `clk_core` running through a shift | `shift_sim` | met |
 | SLVT share | at most 28% | previous design (RTL of 980ada8): lane 9.29%, top 6.76%, flat 9.00% of cells | `make slvt-share` on the final databases (`top_root_rebuild`) | open for the present design |
