@@ -238,8 +238,9 @@ on the final names the same four reference pins as sign-off's SS session;
 the post-route ECO's shift step on round 1's database reads -21.5 ps at
 that FIFO entry, as sign-off does, and lists 587 endpoints under its
 10 ps floor (31 with the old order). The sessions that estimate
-parasitics (placement to global route, the ECO passes) and the lane's
-sessions keep the old order.
+parasitics (placement to global route, the ECO passes), the ECO
+extraction and ECO DRC check sessions, and the lane's sessions keep the
+old order.
 
 The clock ECO of the full build was stopped in its route (its list steps
 had run), so no final after it was made in this build.

@@ -78,9 +78,10 @@ phase). The flow read those tap paths 34.6 ps more optimistically than
 sign-off, because each of its sessions read the SDC before the
 parasitics, so the port budgets' reference pin (the register at the mean
 clock arrival) was chosen on arrivals without wires; sign-off reads its
-parasitics first. Commit 8a5cd79 reads the parasitics before the SDC in every
-top session that has extracted parasitics (record `restart_repairs`,
-section "Build of b187e83"); no build has run it yet. The clock ECO of the
+parasitics first. Commit 8a5cd79 reads the parasitics before the SDC in the
+post-route ECO's list, threshold pass, clock ECO list, slew ECO, final,
+mode SDC and timing-view sessions (record `restart_repairs`, section
+"Build of b187e83"); no build has run it yet. The clock ECO of the
 full build was stopped in its route, so no figure comes from a final
 after it.
 
@@ -194,8 +195,9 @@ Beyond those, the following are open:
   an hour at three jobs, so a build and its sign-off from an empty build folder do
   not fit one working session of eight hours;
 - the flow's sessions that estimate parasitics (placement to global
-  route, the ECO's func, shift and recover passes) and every lane session
-  still read the SDC before the parasitics, so their port budgets count
+  route, the ECO's func, shift and recover passes), the top's ECO
+  extraction and ECO DRC check sessions and every lane session still
+  read the SDC before the parasitics, so their port budgets count
   from a reference pin chosen on arrivals without wires; the lane passes
   sign-off as built;
 - the shift-mode hold at FF of data pins fed from registers, such as the
