@@ -213,7 +213,7 @@ this was written:
                       hold/shift/FF: -0.021544 ns, tap6_tdata[7] to g_tap[6].u_tap_fifo.entry[95]_reg/D; 296 endpoints
    FAIL  clocks       port_skew/func/SS/clk_core: 0.05674 ns (at most 0.04715), g_tap[6].u_pixel_route.u_lane_stage.skid_data[4]_reg/CLK
                       at 0.4821, mean 0.4254; 2 of 334 port registers over (also TT, FF and capture)
-   PASS  exceptions, constrained, sdc
+   PASS  exceptions, constrained, sdc, mutants
 
 ``make check-chains-top`` passed (164 chains of 227 to 247 flops, 8.8%;
 phases 24.8% to 25.2%) and ``make shift-sim-top`` passed on that final
@@ -249,3 +249,7 @@ The lane's own checks on its final of this build: ``make check-chains-lane``
 passed (16 chains of 246 to 247 flops, 3,947 flops, one phase) and ``make
 shift-sim-lane`` passed (251 and 502 pulses on each phase). Both scan
 stages wrote the committed chain maps again without a change.
+
+That sign-off run had not ended when this record was last written (its DRC
+was still running), so it has no verdict line here; every check named
+above had ended with the result shown.
