@@ -27,12 +27,13 @@ TOP_SDC      := constraints/$(TOP)_common.sdc constraints/$(TOP)_func.sdc \
 TOP_FUNC_SDC := constraints/$(TOP)_common.sdc constraints/$(TOP)_func.sdc
 TOP_COMMON   := $(FLOW_DIR)/common.tcl $(TOP_SCRIPTS)/top.tcl
 
-# The final database follows the slew ECO. TOP_FINAL_SOURCE =
-# 6_9_eco_clock names the clock ECO's database,
+# The final database follows the port skew ECO. TOP_FINAL_SOURCE =
+# 6_10_eco_slew names the slew ECO's database, 6_9_eco_clock the clock
+# ECO's database,
 # 6_8_eco_post the post-route ECO's database,
 # 6_7_eco_vt names the threshold pass's database, 6_2_route the routed
 # database without any ECO.
-TOP_FINAL_SOURCE ?= 6_10_eco_slew
+TOP_FINAL_SOURCE ?= 6_11_eco_skew
 
 TOP_ENV       = STAGE_DIR=$(TOP_DIR) REPORT_DIR=$(TOP_REPORTS) LOG_DIR=$(TOP_LOGS) LANE_VIEW_DIR=$(LANE_VIEW_DIR)
 
@@ -312,7 +313,31 @@ $(TOP_DIR)/6_10_eco_slew.stamp: $(TOP_DIR)/6_10_eco_slew_source.stamp FORCE
 $(TOP_DIR)/6_10_eco_slew.odb: $(TOP_DIR)/6_10_eco_slew.stamp $(TOP_DIR)/6_10_eco_slew_source.spef
 	$(call eco_route_attempts,eco_slew,,$(TOP_DIR)/6_10_eco_slew_clear.txt,eco_slew)
 
-top-eco: $(TOP_DIR)/6_10_eco_slew.odb
+# Port skew ECO: a register on a port path of clk_core too far from the
+# mean arrival on the slew ECO's extracted parasitics takes its clock
+# earlier by delay buffers of the clock balance taken out ahead of its
+# stagger mux; the paths that its registers launch and that then fall
+# under the hold floor, in the func and capture modes, get delay buffers;
+# setup behind each bypass and at each delay-buffered pin is checked in
+# both modes (eco_skew_list.tcl, eco_skew.tcl)
+$(TOP_DIR)/6_11_eco_skew_source.stamp: $(TOP_DIR)/6_10_eco_slew.stamp FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/6_10_eco_slew.stamp $(TOP_SCRIPTS)/eco_skew_extract.tcl)
+
+$(TOP_DIR)/6_11_eco_skew_source.spef: $(TOP_DIR)/6_11_eco_skew_source.stamp $(TOP_DIR)/6_10_eco_slew.odb
+	$(call top_openroad,eco_skew_extract)
+
+$(TOP_DIR)/6_11_eco_skew.stamp: $(TOP_DIR)/6_11_eco_skew_source.stamp FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/6_11_eco_skew_source.stamp $(TOP_SCRIPTS)/eco_skew_list.tcl $(TOP_SCRIPTS)/eco_skew.tcl)
+
+$(TOP_DIR)/6_11_eco_skew.odb: $(TOP_DIR)/6_11_eco_skew.stamp $(TOP_DIR)/6_11_eco_skew_source.spef
+	$(call top_openroad,eco_skew_list,ECO_SKEW_STEP=bypass,_bypass)
+	$(call top_openroad,eco_skew_list,ECO_SKEW_STEP=hold ECO_SKEW_MODE=func,_hold_func)
+	$(call top_openroad,eco_skew_list,ECO_SKEW_STEP=hold ECO_SKEW_MODE=capture,_hold_capture)
+	$(call top_openroad,eco_skew_list,ECO_SKEW_STEP=check ECO_SKEW_MODE=func,_check_func)
+	$(call top_openroad,eco_skew_list,ECO_SKEW_STEP=check ECO_SKEW_MODE=capture,_check_capture)
+	$(call eco_route_attempts,eco_skew,,$(TOP_DIR)/6_11_eco_skew_clear.txt,eco_skew)
+
+top-eco: $(TOP_DIR)/6_11_eco_skew.odb
 
 # Fill, final database, DEF, netlist and parasitics, then the GDS with the
 # lane's layout merged in
