@@ -388,3 +388,109 @@ final: tap 6's two registers must move at least 10.4 ps earlier at SS
 sign-off does); their launch hold at FF is 21.0 ps, to scan inputs on
 other leaves, so a gain beyond 16 ps needs delay buffers there too.
 
+
+Port skew ECO on the build of ed3a778
+-------------------------------------
+
+A third attempt at the port skew miss, in the same build folder as the
+build of ed3a778, from its slew ECO's database. A session with the flow's
+SS timing on that build's final (the slew ECO's database with fill)
+traced tap 6's two late skid registers up their clock path
+(``report_checks -format full_clock_expanded``): below ``clock_tap_5`` the
+clock balance puts nine delay buffers (``clock_delay_57`` to
+``clock_delay_65``, BUFx2, 14 to 17 ps each at SS) ahead of the clk_core
+input of the stagger mux ``rgn1_u_core_clock_mux2.u_select``. That input
+carries clk_core alone; in the shift mode the mux selects its phase input,
+so delay taken out there moves the phase-2 region-1 registers in the func
+and capture modes only. Behind that mux stand 223 registers and one clock
+gate; its two leaves near tap 6 (14 registers) read 515 to 516 ps at
+their registers in the flow, against 453 to 468 ps for the leaves of the
+other region-1 groups within 70 um of them. The earlier clock ECO's
+pull step looks only below a register's stagger mux and against the latest
+lane register, so it had not reached these buffers.
+
+The stage ``6_11_eco_skew`` (commit 910632e, ``flow/trc_top/eco_skew_list.tcl``
+and ``eco_skew.tcl``) takes such buffers out, nearest the mux first, as few
+as its counted gain (a buffer's delay less 2 ps) needs to bring each late
+port register within the port skew less 8 ps of the mean; it keeps a
+bypass only where every register and clock gate behind it keeps 5 ps of
+setup with the whole delay counted; at FF in the func and then the
+capture mode it puts delay buffers ahead of every endpoint that the moved
+registers' launches then put under 5 ps of hold; and at SS in both modes
+it checks the setup behind each bypass and at each buffered pin with
+25 ps a buffer. Its list on this database (reports
+``eco_skew_list_*.txt`` of the build folder):
+
+.. code-block:: text
+
+   port registers 334, arrivals 436.5 to 516.2 ps at SS, mean 452.3 ps,
+     limit 47.2 ps, target 39.2 ps
+   skid_data[20]: 63.8 ps late, 9 delay buffers of the clock balance on
+     its path, 2 bypassed (clock_delay_65, clock_delay_64), 34.1 ps of
+     delay counted 30.1 ps, 223 registers and 1 clock gate behind them,
+     setup 26.0 ps (func and capture at SS)
+   hold at FF, func and capture alike: worst -6.9 ps after the move,
+     46 scan inputs under 5 ps: 43 take one delay buffer, 3 take two
+     (41 of them lane 6's coverage FIFO entries, 2 halo_left_in_data,
+     3 of tap 6's pixel route); their setup stays 627.9 ps or more
+
+Its route (12 threads) ended with no violation on the first attempt in
+1,216 s: 2 buffers out, 49 delay buffers in, 47 nets cleared. The list
+steps took 30 to 46 s each and the extraction 38 s. Read again in the
+same way on the final, the two registers sit at 491.5 ps against a mean
+of 452.2 ps (39.3 ps, 24.6 ps earlier where 30.1 ps was counted: the
+buffer left ahead of the mux, ``clock_delay_63``, now drives the longer
+net to the mux and reads 23.8 ps, so the 2 ps allowance a bypass was too
+small by about 5 ps a buffer).
+
+``signoff run signoff/trc_top.toml -j 8 --record`` on the final of this
+stage gave SIGNOFF FAIL with 27 passed, only because the port skew row of
+``signoff/pending`` then had nothing under it ("nothing fails under the
+pending row ... remove the row"); ``ir`` open as its ``tool:`` row.
+Port skew of clk_core, func and capture alike:
+
+.. code-block:: text
+
+   SS  35.5 ps  skid_data[4] of tap 6 at 459.1 ps, mean 423.7 ps (was 57.6 ps)
+   TT  37.7 ps  halo_left_in_data[20] at 366.0 ps, mean 328.3 ps (was 51.0 ps)
+   FF  40.8 ps  halo_left_in_data[20] at 318.7 ps, mean 277.8 ps (was 47.6 ps)
+   limit 47.15 ps; 0 of 334 port registers over at every corner
+
+Slack 45 of 45 (setup +7.6 ps at SS, hold +6.1 ps at FF), DRC, LVS,
+electrical, gate-level simulation and mutants passed; cell area
+6,078.3 um2, power 279 mW. The row was then taken out of
+``signoff/pending``, and the same command on the same final gave
+SIGNOFF OPEN with 28 passed (2,492 s at eight jobs): ``clocks`` passes
+33 of 33 items, and ``ir`` stays open as its ``tool:`` row at 2.9567% on
+VDD and 2.8762% on VSS, as on the final before and as ``signoff run
+--only ir`` gave on that earlier final at the start of the same session.
+Slack by mode, worst item at each corner:
+
+.. code-block:: text
+
+   func, capture  SS setup +7.6 ps  hold +29.7 ps   TT setup +147.2 ps  hold +21.8 ps
+                  FF setup +210.6 ps hold +6.1 ps
+   shift          SS setup +461.9 ps hold +17.3 ps  TT setup +595.2 ps  hold +16.3 ps
+                  FF setup +659.2 ps hold +6.1 ps
+
+The project's own checks on that final:
+
+.. code-block:: text
+
+   make flat-timing     func, capture  SS setup +7.6 ps  hold +29.7 ps   FF setup +193.4 ps  hold +6.1 ps
+                        shift          SS setup +461.9 ps hold +25.4 ps  FF setup +659.2 ps  hold +2.7 ps
+   make shift-sim-top   PASS: 164 chains, 40,092 chain flops, 251 and 502 pulses on each phase
+   make check-chains-top  PASS: 164 chains of 227 to 247 flops, phases 24.8% to 25.2%
+   make slvt-share      lane 11.43%, top 6.74%, flat 10.87% (limit 28%)
+   make clock-insertion  port to any sink 492.0 ps (595), skew 69.2 ps (100),
+                        trunk 241.9 ps (294), lane pins 9.2 ps apart (20);
+                        WARN top registers 42.2 ps from the mean lane sink (plan 30 ps)
+   make ir-lane ir-top ir-flat  PASS, worst static drop on VDD and VSS at 1.25 times the power:
+                        lane  dense 0.366% 0.402%   shift 0.073% 0.081%   (limit 0.5%)
+                        top   dense 1.777% 2.026%   shift 0.579% 0.570%   (limit 2.5%)
+                        flat  dense 1.726% 1.989%   shift 0.565% 0.558%   (limit 3%)
+
+Against the final before this stage, flat insertion fell from 516.6 ps to
+492.0 ps, the flat skew from 93.8 ps to 69.2 ps and the top registers'
+distance from the mean lane sink from 66.8 ps to 42.2 ps, since the
+group that the stage moved was the latest of the top's clock.

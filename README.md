@@ -16,7 +16,7 @@ the project's own Yosys and OpenROAD Tcl flow.
 The signed-off lane, metals of its GDS (its rebuild of 0b7fa23, run record `lane_eco`): the two
 line buffers at the short ends, the kernel bank and forward-model store at
 the south edge and the pins on the north edge. The top's merged GDS, on the
-final of the build of ed3a778 (record `restart_repairs`), is in
+final of the port skew ECO on the build of ed3a778 (record `restart_repairs`), is in
 `doc/pictures/trc_top_final.png`, the top after placement in the same
 build in `doc/pictures/trc_top_placed.png`, the top's global-route overflow in
 `doc/pictures/trc_top_congestion.png` (a global-route probe of commit b30ba5d) and the IR
@@ -25,9 +25,9 @@ the same final).
 
 ## Status
 
-**The block is not signed off: the top's final of the present RTL fails
-sign-off on the port skew of two registers, and its IR check stays open
-as a `tool:` row.** Commit 461c718 changed the RTL of both levels: a lane keeps the
+**The block is not signed off: the top's final of the present RTL passes
+every check of sign-off but `ir`, which stays open as a `tool:` row, so
+its verdict is SIGNOFF OPEN.** Commit 461c718 changed the RTL of both levels: a lane keeps the
 stream entries it has taken through `restart`, frame numbers count the
 FRAME_START packets taken at the coverage port, a frame begins only on a
 FRAME_START of at least two rows in IDLE, and the stagger control's
@@ -45,27 +45,30 @@ b187e83 built it again from synthesis and its sign-off gave the same
 verdict and figures.
 
 The top on that lane, in the build of ed3a778 (record `restart_repairs`,
-section "Build of ed3a778"; the stages up to the ECO DRC are those of the
-build of b187e83, unchanged), went through every stage of the flow to its
-final and GDS. `signoff run signoff/trc_top.toml --record` on that final
-gives SIGNOFF FAIL with 27 checks passed: slack passes in every mode and
-corner (setup +7.5 ps at SS, hold +6.1 ps at FF, shift-mode hold
-+16.3 ps at TT), and so do DRC, LVS, routing, electrical, equivalence,
-gate-level simulation and mutants. It fails `clocks` on the port skew of
-`clk_core`: tap 6's lane-stage skid registers 4 and 20, the head and tail
-of top scan chains, take the clock 57.6 ps after the mean of the 334
-registers on port paths at SS, against 47.15 ps (5% of the period); 51.0 ps
-at TT and 47.6 ps at FF. Their leaf buffer is fed through 96 um of clock
-wire from its region tree (47 ps of wire delay and 142 ps of slew at the
-leaf's input at SS), and the clock ECO finds no change for them. `ir`
-stays open as its `tool:` row (2.9567% on VDD, 2.8762% on VSS). The port
-skew miss now stands in `signoff/pending` with its figure, and `signoff
-run --only clocks` on the same final reads the check OPEN; with both rows
-open the block is still not signed off. The
-shift-mode hold misses at the tap FIFO entries (-21.5 ps at FF) and the
-func setup miss at `cov_tdata[27]` (-1.3 ps) of the build of b187e83 are
-gone, since the flow now reads the port budgets' reference pins after the
-parasitics, as sign-off does (8a5cd79).
+sections "Build of ed3a778" and "Port skew ECO on the build of ed3a778";
+the stages up to the ECO DRC are those of the build of b187e83,
+unchanged), went through every stage of the flow to its final and GDS.
+`signoff run signoff/trc_top.toml --record` on the final of its slew ECO
+failed `clocks` on the port skew of `clk_core` alone: tap 6's lane-stage
+skid registers 4 and 20, the head and tail of top scan chains, took the
+clock 57.6 ps after the mean of the 334 registers on port paths at SS,
+against 47.15 ps (5% of the period). They hang on one of two leaves of
+the phase-2 stagger mux of region 1 near tap 6, whose registers read 47
+to 63 ps after the leaves of the other groups nearby, and their path has
+nine delay buffers of the clock balance ahead of that mux's clk_core
+input. The port skew ECO stage (commit 910632e,
+`6_11_eco_skew`) took two of them out, which moves that group in the func
+and capture modes only, and put delay buffers at the 46 scan inputs whose
+hold the earlier launch would have taken under 5 ps. On its final,
+`signoff run signoff/trc_top.toml --record` gives SIGNOFF OPEN with 28
+checks passed: port skew 35.5 ps at SS, 37.7 ps at TT and 40.8 ps at FF;
+slack passes in every mode and corner (setup +7.6 ps at SS, hold +6.1 ps
+at FF, shift-mode hold +16.3 ps at TT); DRC, LVS, routing, electrical,
+equivalence, gate-level simulation and mutants pass; `ir` is open as its
+`tool:` row (2.9567% on VDD, 2.8762% on VSS against 2%; the project's
+static IR run stands in and passes). The first sign-off run on that final
+read FAIL only because the port skew row of `signoff/pending` then had
+nothing under it; the row was taken out.
 
 The top signed before the RTL change (record `top_root_rebuild`, RTL of
 980ada8, lane of 04dce42) ended SIGNOFF OPEN with 28 passed and one
@@ -80,9 +83,9 @@ of 461c718 mends defects that its bench cases show failing.
 
 Each row names its run: a bench run (`+test=NAME`), a `signoff run`, a
 record in `runs/`, or one of the project's own checks. The top's figures
-of the present design come from the build of ed3a778 and the lane's from
-the build of b187e83 (the same lane, rebuilt unchanged), unless a row
-names another run.
+of the present design come from the final of the port skew ECO on the
+build of ed3a778 (commit 910632e) and the lane's from the build of b187e83
+(the same lane, rebuilt unchanged), unless a row names another run.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -96,16 +99,16 @@ names another run.
 | lane static IR | 0.4% at the workload's power | 0.216% | `signoff run` on the lane of 461c718 | met |
 | lane insertion and skew shares | 255 ps (268 ps derated), 50 ps | lane of 461c718: latest sink 243.1 ps derated late at SS, skew 27.6 ps on its final (the lane's final report); earlier lanes: 301.6 ps derated late at SS, skew 34.0 ps (rebuild of 0b7fa23; 288.1 ps and 35.6 ps in the flat check on the top's final); the lane of 37f6f74 reads 260.9 ps and 29.8 ps on its final (246.8 ps and 36.6 ps for the lane of 553ac14) | `final_clock` report of the lane of 461c718; `lane_eco`, `make clock-insertion` (`top_root_rebuild`), `lane_tree` | met on the lane of 461c718; in the flat check not yet run |
 | top trunk, placement parasitics | 280 ps (294 ps derated), lanes within 20 ps | previous design (RTL of 980ada8): 276.2 to 277.8 ps, 1.7 ps apart after the tree (commit 89b1c34) | `top_global_route` | open for the present design |
-| flat insertion and skew | 595 ps and 100 ps | present design (build of ed3a778): 516.6 ps from the port to any sink and 93.8 ps between any two sinks at SS, flat, on its final; previous design (RTL of 980ada8): 571.1 ps and 77.0 ps | `make clock-insertion` (`restart_repairs`, build of ed3a778; `top_root_rebuild`) | met |
-| top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | present design (build of ed3a778): 241.9 ps to a lane pin, pins 9.3 ps apart, flat on its final; the top's registers 66.8 ps from the mean lane sink against the plan's 30 ps (WARN row) | `make clock-insertion` (`restart_repairs`, build of ed3a778) | met; plan share open |
-| top routing | no overflow, no router violation | present design (build of ed3a778, stages up to the ECO DRC from the build of b187e83): no overflowing gcell at global route; detailed route, ECO route (one M4 short, cleared by the ECO DRC stage), post-route ECO (round 1 on its third attempt), clock ECO and slew ECO routes end with no violation; DRC and LVS pass in sign-off | `restart_repairs`, `signoff run` | met |
-| top sign-off, flat timing | SIGNOFF PASS, no negative slack | present design (build of ed3a778): SIGNOFF FAIL, 27 passed; clocks fails on the port skew of two registers (57.6 ps against 47.15 ps at SS), ir open as its `tool:` row; slack passes in every mode and corner (setup +7.5 ps at SS, hold +6.1 ps at FF); flat: func and capture setup +7.5 ps at SS, hold +29.8 ps at SS and +6.1 ps at FF; shift-mode setup +461.9 ps and hold +25.5 ps at SS, hold +2.7 ps at FF | `signoff run`, `make flat-timing` (`restart_repairs`, build of ed3a778) | open: port skew |
-| scan chains | at most 300 flops, within 10%, no phase over 30% | present design (build of ed3a778): 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2% | `make check-chains-top` on the top's final of the build of ed3a778, `make check-chains-lane` on the lane's final of the build of b187e83 (`restart_repairs`); the scan stages of the build of b187e83 wrote the committed maps again unchanged | met |
-| shift simulation | every chain shifts, capture between loads, equal pulses on every phase | PASS on the top's final of the build of ed3a778 (164 chains, 40,092 chain flops, 251 and 502 pulses on each phase, 0, 2, 4 and 6 ns after each group start) and on the lane of 461c718 (251 and 502 pulses on each phase; its build of b187e83); the restored equal-pulse check fails on the bench of 980ada8 ([251, 251, 250, 250]) | `make shift-sim-top` (`restart_repairs`, build of ed3a778), `make shift-sim-lane` (build of b187e83; `shift_sim` section 2) | met |
-| phase-gate enables, shift | every timing exception written, hold met in shift | `gate_state` to the gate enables setup +814.4 ps at SS; `scan_en` with its 0.5 to 1.0 ns window: hold at the scan enables +178.7 ps SS and +318.0 ps FF, setup at phase gate 0 +495.3 ps SS (estimates on the clock-tree database, placement parasitics) ; sign-off of the top's final (build of ed3a778) passes slack in the shift mode: setup +461.9 ps at SS, hold +16.8 ps at SS, +16.3 ps at TT and +6.1 ps at FF | `shift_constraints`, commit a6181f3; `signoff run --early` on the synthesized top; `signoff run` (`restart_repairs`) | met |
+| flat insertion and skew | 595 ps and 100 ps | present design (port skew ECO on the build of ed3a778): 492.0 ps from the port to any sink and 69.2 ps between any two sinks at SS, flat, on its final (516.6 ps and 93.8 ps on the final before the port skew ECO); previous design (RTL of 980ada8): 571.1 ps and 77.0 ps | `make clock-insertion` (`restart_repairs`, section "Port skew ECO on the build of ed3a778"; `top_root_rebuild`) | met |
+| top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | present design (port skew ECO on the build of ed3a778): 241.9 ps to a lane pin, pins 9.2 ps apart, flat on its final; the top's registers 42.2 ps from the mean lane sink against the plan's 30 ps (WARN row; 66.8 ps before the port skew ECO) | `make clock-insertion` (`restart_repairs`) | met; plan share open |
+| top routing | no overflow, no router violation | present design (build of ed3a778 and its port skew ECO, stages up to the ECO DRC from the build of b187e83): no overflowing gcell at global route; detailed route, ECO route (one M4 short, cleared by the ECO DRC stage), post-route ECO (round 1 on its third attempt), clock ECO, slew ECO and port skew ECO routes end with no violation; DRC and LVS pass in sign-off | `restart_repairs`, `signoff run` | met |
+| top sign-off, flat timing | SIGNOFF PASS, no negative slack | present design (port skew ECO on the build of ed3a778): SIGNOFF OPEN, 28 passed, `ir` open as its `tool:` row; port skew of `clk_core` 35.5 ps at SS, 37.7 ps at TT, 40.8 ps at FF against 47.15 ps; slack passes in every mode and corner (setup +7.6 ps at SS, hold +6.1 ps at FF); flat: func and capture setup +7.6 ps at SS, hold +29.7 ps at SS and +6.1 ps at FF; shift-mode setup +461.9 ps and hold +25.4 ps at SS, hold +2.7 ps at FF | `signoff run`, `make flat-timing` (`restart_repairs`, section "Port skew ECO on the build of ed3a778") | open: `ir` (`tool:` row) |
+| scan chains | at most 300 flops, within 10%, no phase over 30% | present design (port skew ECO on the build of ed3a778): 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2% | `make check-chains-top` on that top final, `make check-chains-lane` on the lane's final of the build of b187e83 (`restart_repairs`); the scan stages of the build of b187e83 wrote the committed maps again unchanged | met |
+| shift simulation | every chain shifts, capture between loads, equal pulses on every phase | PASS on the top's final of the port skew ECO on the build of ed3a778 (164 chains, 40,092 chain flops, 251 and 502 pulses on each phase, 0, 2, 4 and 6 ns after each group start) and on the lane of 461c718 (251 and 502 pulses on each phase; its build of b187e83); the restored equal-pulse check fails on the bench of 980ada8 ([251, 251, 250, 250]) | `make shift-sim-top` (`restart_repairs`), `make shift-sim-lane` (build of b187e83; `shift_sim` section 2) | met |
+| phase-gate enables, shift | every timing exception written, hold met in shift | `gate_state` to the gate enables setup +814.4 ps at SS; `scan_en` with its 0.5 to 1.0 ns window: hold at the scan enables +178.7 ps SS and +318.0 ps FF, setup at phase gate 0 +495.3 ps SS (estimates on the clock-tree database, placement parasitics) ; sign-off of the top's final (port skew ECO on the build of ed3a778) passes slack in the shift mode: setup +461.9 ps at SS, hold +17.3 ps at SS, +16.3 ps at TT and +6.1 ps at FF | `shift_constraints`, commit a6181f3; `signoff run --early` on the synthesized top; `signoff run` (`restart_repairs`) | met |
 | `scan_en` multicycle of the flow constraints | a proof or a bench assertion | asserted by the shift bench at both levels, and seen failing with `clk_core` running through a shift | `shift_sim` | met |
-| SLVT share | at most 28% | present design (build of ed3a778): lane 11.43%, top 6.75%, flat 10.87% of cells | `make slvt-share` on the final databases (`restart_repairs`) | met |
-| static IR per rail, both workloads | lane 0.5%, top 2.5%, flat 3% at 1.25 times power | present design (build of ed3a778, activity from netlist simulation of its final): top 1.777% VDD and 2.026% VSS dense, 0.578% and 0.569% shift; flat 1.726% and 1.988% dense, 0.565% and 0.557% shift; lane 0.366% and 0.402% dense, 0.073% and 0.081% shift | `make ir-lane ir-top ir-flat` (`restart_repairs`, build of ed3a778) | met |
+| SLVT share | at most 28% | present design (port skew ECO on the build of ed3a778): lane 11.43%, top 6.74%, flat 10.87% of cells | `make slvt-share` on the final databases (`restart_repairs`) | met |
+| static IR per rail, both workloads | lane 0.5%, top 2.5%, flat 3% at 1.25 times power | present design (port skew ECO on the build of ed3a778, activity from netlist simulation of its final): top 1.777% VDD and 2.026% VSS dense, 0.579% and 0.570% shift; flat 1.726% and 1.989% dense, 0.565% and 0.558% shift; lane 0.366% and 0.402% dense, 0.073% and 0.081% shift | `make ir-lane ir-top ir-flat` (`restart_repairs`, section "Port skew ECO on the build of ed3a778") | met |
 | lane starting utilization | 53% | 52.9% | floorplan check (CI) | met |
 | top channels | at most 12 um | 11.84 to 11.91 um, spine 11.88 um | floorplan check (CI) | met |
 
@@ -139,7 +142,7 @@ database and reruns only when the content of its inputs changes.
 | `make lane-final lane-abstract` | lane synthesis through placement, scan, clock tree, global and detailed routing, the ECO stage, fill, the threshold pass and GDS, then its abstract and SS, TT and FF timing views |
 | `make lane-handoff` | the lane's GDS, LEF, Liberty, netlist, SPEF and resolved SDC of each mode in `build/handoff/trc_lane` |
 | `make top-cts` | top synthesis, floorplan, power grid, placement, scan and clock trees |
-| `make top-final top-handoff` | the top's global and detailed routing, the ECO's func, shift and recover passes, its whole route, the repair of the route's last violations, the threshold pass, two rounds of the post-route ECO, the clock ECO and the slew ECO (new cells routed in the existing wiring), fill, merged GDS and hand-off views (the recover pass runs again without its guard when its setup repair stops on the global route); `TOP_FINAL_SOURCE=6_9_eco_clock` builds the final from the clock ECO, `6_8_eco_post` from the post-route ECO, `6_7_eco_vt` from the threshold pass, `6_2_route` from the routed database without ECO |
+| `make top-final top-handoff` | the top's global and detailed routing, the ECO's func, shift and recover passes, its whole route, the repair of the route's last violations, the threshold pass, two rounds of the post-route ECO, the clock ECO, the slew ECO and the port skew ECO (new cells routed in the existing wiring), fill, merged GDS and hand-off views (the recover pass runs again without its guard when its setup repair stops on the global route); `TOP_FINAL_SOURCE=6_10_eco_slew` builds the final from the slew ECO, `6_9_eco_clock` from the clock ECO, `6_8_eco_post` from the post-route ECO, `6_7_eco_vt` from the threshold pass, `6_2_route` from the routed database without ECO |
 | `make ir-lane ir-top ir-flat` | static IR of both workloads at each level, with maps |
 | `make flat-timing clock-insertion slvt-share` | the project's own flat timing, flat insertion and skew, and SLVT share checks |
 | `make check-chains-lane check-chains-top shift-sim-lane shift-sim-top` | the chain map check and the gate-level shift simulation |
@@ -161,20 +164,27 @@ neither wrapped nor repeated by these checks.
 Every miss of a check that runs stands in `signoff/pending` with its figure.
 Beyond those, the following are open:
 
-- the top of the present RTL is not signed off: on its final (build of
-  ed3a778) sign-off fails only the port skew of `clk_core` at tap 6's
-  lane-stage skid registers 4 and 20 (57.6 ps from the mean of the port
-  registers at SS against 47.15 ps), with `ir` open as its `tool:` row.
-  The two registers sit on a leaf buffer 96 um from its driver on the
-  phase-2 region tree (47 ps of wire delay at SS, 142 ps of slew at the
-  leaf's input); moving them up to that net would put 142 ps of slew on
-  their clock pins, and their own launch hold at FF is 21 ps, so a change
-  must gain 10 ps or more at SS without losing the hold. Two ECO trials
-  (branch `port-skew-trial`, record `restart_repairs`, section "Build of
-  ed3a778") did not close it: a clock repeater half way along the wire
-  gained 6 ps and made three rgn0 registers late, and the route of the
-  wire at twice the width and spacing left 39 `Rect Only` violations and
-  broke 11 tap input nets, so it gave no final. Flat
+- the top of the present RTL is not signed off: on the final of the port
+  skew ECO on the build of ed3a778 sign-off gives SIGNOFF OPEN, with `ir`
+  open as its `tool:` row. The port skew passes at 35.5 ps at SS, 37.7 ps
+  at TT and 40.8 ps at FF against 47.15 ps; at FF the latest port
+  register is `halo_left_in_data[20]`, which the stage did not move. The
+  stage counted 2 ps of lost gain for each delay buffer that it takes
+  out, and its flow reading after the route showed about 5 ps more for
+  each (24.6 ps gained where 30.1 ps was counted), since the buffer left
+  ahead of the mux then drives the longer net; a stage that needs its
+  whole counted gain would fall short. Nor does the stage check that the
+  other port registers behind a bypass stay within the port skew on the
+  early side, or count the mean's own move: here the mean moved 0.1 ps
+  and sign-off reads every port register within the limit. The clock
+  ECO's `eco_clock.tcl` would clear the wires of a net that it has
+  already destroyed where it takes out two neighbouring buffers of one
+  chain (the port skew ECO's copy of that code drops the net first); the
+  clock ECO list of the build of ed3a778 held no such pair (each of its
+  eight bypassed buffers hangs on a net of the tree). The two earlier trials (branch
+  `port-skew-trial`, commits e1253d5 and c3173f7, record
+  `restart_repairs`, section "Build of ed3a778"), a clock repeater and a
+  wider wire, are not part of the flow. Flat
   timing and IR of the present design are listed in the rows above where
   they ran. The top of b73015d on the
   lane of 37f6f74 stopped in its ECO DRC stage on an M6 short of a gated
@@ -267,7 +277,12 @@ Beyond those, the following are open:
   name). The slew ECO's `eco_slew.tcl` repeats the clock ECO's and the
   post-route ECO's legalization and route, the ECO's end of the detailed
   route, and `eco_post_list.tcl`'s pin centre and distance procedures,
-  and `eco_slew_extract.tcl` the clock ECO's extraction. Changing
+  and `eco_slew_extract.tcl` the clock ECO's extraction. The port skew
+  ECO's `eco_skew.tcl` repeats the clock ECO's bypass and delay-buffer
+  code and the legalization and route of the other ECO stages,
+  `eco_skew_list.tcl` holds a sixth copy of `hold_open_clock_gates` and
+  `worst_at`, and `eco_skew_extract.tcl` repeats the slew ECO's
+  extraction. Changing
   `eco.tcl` or `eco_route.tcl` reruns the top's ECO and its two-hour
   route, and `eco_post.tcl` the post-route ECO's two rounds;
 - `flow/ir/cell_models.sv` holds one latch model for each clock gate cell
