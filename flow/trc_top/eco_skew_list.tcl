@@ -12,10 +12,13 @@
 #           path ahead of its stagger mux, where that path carries only
 #           clk_core, so that shift mode keeps its clocks. The buffers
 #           nearest the mux go first, as few as reach the target with
-#           their counted gain (delay less bypass_penalty). A bypass stays
-#           only where every register behind it keeps the setup floor at
-#           its data inputs, and every clock gate behind it at its enable,
-#           with the buffer's whole delay counted
+#           their counted gain (delay less bypass_penalty) against the mean
+#           as it moves with the port registers behind them. A bypass
+#           stays only where no port register behind it then comes more
+#           than the target ahead of that mean, and every register behind
+#           it keeps the setup floor at its data inputs, and every clock
+#           gate behind it at its enable, each with the buffers' whole
+#           delay counted
 #   hold    FF, in the mode ECO_SKEW_MODE (func, then capture): every path
 #           that the registers behind a bypass launch to a pin not behind
 #           it, which then falls under the hold floor with the bypassed
@@ -64,7 +67,11 @@ set hold_floor  5.0
 set hold_step   10.0
 set hold_setup  25.0
 # A bypassed buffer of the clock balance leaves its neighbour in the chain
-# driving the next one over a like net: its gain is its delay less this
+# driving the next one over a longer net: its gain is its delay less this.
+# On the build of ed3a778 two bypasses gained 24.6 ps where 30.1 ps was
+# counted with it (record restart_repairs, section "Port skew ECO on the
+# build of ed3a778"), so the target's margin has to carry about 5 ps more
+# a buffer
 set bypass_penalty 2.0
 
 load_stage_corners $stage_dir/$source.odb [list $corner]
@@ -300,18 +307,30 @@ if {$step eq "bypass"} {
     puts $report [format "port registers %d, arrivals %.1f to %.1f ps at SS, mean %.1f ps, limit %.1f ps, target %.1f ps" \
                       [dict size $registers] [lindex $spread 0] [lindex $spread end] $mean $limit $target]
 
-    # Gain counted so far for a register, ps
+    # For each register: the gain counted so far (delay less the penalty)
+    # and the whole delay taken out ahead of it. The mean of the port
+    # registers moves with the whole delay of those that move
     set credit [dict create]
+    set moved  [dict create]
     set bypassed [dict create]
+    set count [dict size $registers]
+    proc taken {table name} {
+        return [expr {[dict exists $table $name] ? [dict get $table $name] : 0.0}]
+    }
+    proc mean_now {} {
+        set shift 0.0
+        dict for {name value} $::moved {
+            if {[dict exists $::registers $name]} { set shift [expr {$shift + $value}] }
+        }
+        return [expr {$::mean - $shift / double($::count)}]
+    }
     foreach name [lsort [dict keys $registers]] {
-        set offset [expr {[dict get $registers $name] - $mean}]
-        if {$offset < -$target} {
-            puts $report [format "%s: %.1f ps early, not repaired here" $name [expr {-$offset}]]
+        set arrival [dict get $registers $name]
+        if {$arrival - $mean < -$target} {
+            puts $report [format "%s: %.1f ps early, not repaired here" $name [expr {$mean - $arrival}]]
             continue
         }
-        if {[dict exists $credit $name]} {
-            set offset [expr {$offset - [dict get $credit $name]}]
-        }
+        set offset [expr {$arrival - [taken $credit $name] - [mean_now]}]
         if {$offset <= $target} continue
         set inst [find_inst $name]
         set chain {}
@@ -319,27 +338,53 @@ if {$step eq "bypass"} {
             if {![dict exists $bypassed [$cell getName]]} { lappend chain $cell }
         }
         set text [format "%s: %.1f ps late, %d delay buffers of the clock balance on its path" $name $offset [llength $chain]]
+        if {[llength $chain] == 0} {
+            puts $report "$text: no change"
+            continue
+        }
+        # The buffers of one chain stand in series: every register and
+        # clock gate behind the one nearest the mux moves with each
+        lassign [clock_sinks [lindex $chain 0]] behind gates
+        set ports_behind {}
+        foreach register $behind {
+            if {[dict exists $registers [$register getName]]} { lappend ports_behind [$register getName] }
+        }
         set picked {}
         set gain 0.0
         set delay 0.0
         foreach cell $chain {
-            if {$offset - $gain <= $target} break
+            set mean_after [expr {[mean_now] - [llength $ports_behind] * $delay / double($count)}]
+            if {$arrival - [taken $credit $name] - $gain - $mean_after <= $target} break
             set cell_delay [buffer_delay $cell]
             lappend picked $cell
             set gain  [expr {$gain + $cell_delay - $bypass_penalty}]
             set delay [expr {$delay + $cell_delay}]
         }
-        if {[llength $picked] == 0 || $offset - $gain > $target} {
+        set mean_after [expr {[mean_now] - [llength $ports_behind] * $delay / double($count)}]
+        set late_after [expr {$arrival - [taken $credit $name] - $gain - $mean_after}]
+        if {[llength $picked] == 0 || $late_after > $target} {
             puts $report "$text: too few to reach the target, no change"
             continue
         }
-        # Every register and clock gate behind the first buffer picked
-        # shares the gain; the setup floor is kept with the whole delay
-        lassign [clock_sinks [lindex $picked 0]] behind gates
+        # No port register behind the buffers may move more than the
+        # target ahead of the moved mean with the whole delay counted
+        set early_name ""
+        set early_after 1e9
+        foreach port $ports_behind {
+            set after [expr {[dict get $registers $port] - [taken $moved $port] - $delay - $mean_after}]
+            if {$after < $early_after} {
+                set early_after $after
+                set early_name $port
+            }
+        }
         set setup [sinks_setup $behind $gates]
-        append text [format ", %d bypassed (%s), %.1f ps of delay counted %.1f ps, %d registers and %d clock gates behind them, setup %.1f ps" \
+        append text [format ", %d bypassed (%s), %.1f ps of delay counted %.1f ps, %d registers (%d on port paths) and %d clock gates behind them, mean %.1f ps after, %.1f ps late after, setup %.1f ps" \
                          [llength $picked] [join [lmap cell $picked {$cell getName}] ", "] $delay $gain \
-                         [llength $behind] [llength $gates] [expr {$setup - $delay}]]
+                         [llength $behind] [llength $ports_behind] [llength $gates] $mean_after $late_after [expr {$setup - $delay}]]
+        if {$early_after < -$target} {
+            puts $report [format "%s: %s would come %.1f ps early, left out" $text $early_name [expr {-$early_after}]]
+            continue
+        }
         if {$setup - $delay < $setup_floor} {
             puts $report "$text: under the setup floor, left out"
             continue
@@ -350,7 +395,8 @@ if {$step eq "bypass"} {
             lappend changes [list bypass [$cell getName]]
         }
         foreach register $behind {
-            dict set credit [$register getName] [expr {([dict exists $credit [$register getName]] ? [dict get $credit [$register getName]] : 0.0) + $gain}]
+            dict set credit [$register getName] [expr {[taken $credit [$register getName]] + $gain}]
+            dict set moved  [$register getName] [expr {[taken $moved [$register getName]] + $delay}]
         }
     }
 } else {
