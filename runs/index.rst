@@ -101,4 +101,5 @@ top on lane of 461c718  ed3a778 post-route ECO    \        \          \      \  
 top on lane of 461c718  ed3a778 SIGNOFF FAIL      +7.5     0          +6.1   \        0     6,075         restart_repairs
 top on lane of 461c718  910632e port skew ECO     \        \          \      \        0     \             restart_repairs
 top on lane of 461c718  910632e SIGNOFF OPEN      +7.6     0          +6.1   \        0     6,078         restart_repairs
+top on lane of 461c718  07133f5 SIGNOFF OPEN      +7.6     0          +6.1   \        0     6,078         restart_repairs
 ======================= ======= ================= ======== ========== ====== ======== ===== ============= ====================

@@ -494,3 +494,17 @@ Against the final before this stage, flat insertion fell from 516.6 ps to
 492.0 ps, the flat skew from 93.8 ps to 69.2 ps and the top registers'
 distance from the mean lane sink from 66.8 ps to 42.2 ps, since the
 group that the stage moved was the latest of the top's clock.
+
+Commit 07133f5 then made the bypass step move the mean of the port
+registers with those behind each bypass (whole delay counted) and leave
+out a bypass that would put a port register behind it more than the
+target ahead of that mean. On the same slew ECO database it listed the
+same two bypasses (2 port registers behind them, mean 452.1 ps after,
+33.9 ps late after), and ``make`` ran the stage, the final and the views
+again: the route took 1,240 s on its first attempt, and ``6_final.def``
+and ``6_final.v`` came out byte for byte as before (the GDS differs in its
+time stamps). ``signoff run signoff/trc_top.toml -j 8 --record`` on that
+final gave SIGNOFF OPEN with 28 passed (2,510 s), with the same port
+skew, slack, cell area and ``ir`` figures as above. The own checks above
+were run on the first of the two finals, whose DEF and netlist are the
+same.

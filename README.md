@@ -56,10 +56,11 @@ against 47.15 ps (5% of the period). They hang on one of two leaves of
 the phase-2 stagger mux of region 1 near tap 6, whose registers read 47
 to 63 ps after the leaves of the other groups nearby, and their path has
 nine delay buffers of the clock balance ahead of that mux's clk_core
-input. The port skew ECO stage (commit 910632e,
+input. The port skew ECO stage (commits 910632e and 07133f5,
 `6_11_eco_skew`) took two of them out, which moves that group in the func
 and capture modes only, and put delay buffers at the 46 scan inputs whose
-hold the earlier launch would have taken under 5 ps. On its final,
+hold the earlier launch would have taken under 5 ps. On its final (built
+with each of the two commits, the same DEF and netlist byte for byte),
 `signoff run signoff/trc_top.toml --record` gives SIGNOFF OPEN with 28
 checks passed: port skew 35.5 ps at SS, 37.7 ps at TT and 40.8 ps at FF;
 slack passes in every mode and corner (setup +7.6 ps at SS, hold +6.1 ps
@@ -84,7 +85,8 @@ of 461c718 mends defects that its bench cases show failing.
 Each row names its run: a bench run (`+test=NAME`), a `signoff run`, a
 record in `runs/`, or one of the project's own checks. The top's figures
 of the present design come from the final of the port skew ECO on the
-build of ed3a778 (commit 910632e) and the lane's from the build of b187e83
+build of ed3a778 (commit 07133f5, whose stage gives the same DEF and
+netlist as that of 910632e) and the lane's from the build of b187e83
 (the same lane, rebuilt unchanged), unless a row names another run.
 
 | target | limit | measured | run | state |
@@ -173,10 +175,7 @@ Beyond those, the following are open:
   out, and its flow reading after the route showed about 5 ps more for
   each (24.6 ps gained where 30.1 ps was counted), since the buffer left
   ahead of the mux then drives the longer net; a stage that needs its
-  whole counted gain would fall short. Nor does the stage check that the
-  other port registers behind a bypass stay within the port skew on the
-  early side, or count the mean's own move: here the mean moved 0.1 ps
-  and sign-off reads every port register within the limit. The clock
+  whole counted gain would fall short. The clock
   ECO's `eco_clock.tcl` would clear the wires of a net that it has
   already destroyed where it takes out two neighbouring buffers of one
   chain (the port skew ECO's copy of that code drops the net first); the
