@@ -123,14 +123,14 @@ capture edge.
 
 In step 3 ``scan_en`` falls after the phase-3 edge of a group and before the
 next phase-0 edge, so that every phase gets the same number of pulses. The
-Block Specification, section 11.5, gives this window in ``scan_clk`` cycles
-from the rise of ``test_mode``. ``scan_en`` enters the phase gates without a
-synchronizer, so its fall must lie between 0.5 and 1.0 ns after that phase-3
-edge of ``scan_clk``, counted like every port budget of the block from the
-mean arrival of ``scan_clk`` at its registers. The early bound keeps the hold
-of the phase-3 scan enables and of phase gate 3, and the late bound the setup
-of phase gate 0 at the next edge. The margins of the built block are given
-below.
+Block Specification, section 11.5, counts that phase-3 edge in ``scan_clk``
+cycles from the rise of ``test_mode``. ``scan_en`` enters the phase gates
+without a synchronizer, so its fall must lie between 0.5 and 1.0 ns after that
+phase-3 edge of ``scan_clk``, counted like every port budget of the block from
+the mean arrival of ``scan_clk`` at its registers. The early bound keeps the
+hold of the phase-3 scan enables and of phase gate 3, and the late bound the
+setup of phase gate 0 at the next edge. The margins of the built block are
+given below.
 
 ======================================== ============ ============ ==========
 check, shift mode                        SS           FF           run

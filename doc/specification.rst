@@ -472,11 +472,12 @@ with a period of 8 ns (125 MHz) and 4 ns high. The counter is not scanned and is
 held in asynchronous reset while ``test_mode`` is low, so it starts from a known
 state and phase 0 rises on a known ``scan_clk`` edge after ``test_mode`` rises.
 
-Each phase leaves through a ``trc_clock_gate``, on whose output the generated
-clock ``shift_phaseP`` is defined. Phase P clocks lanes P and P+4 through their
-``clk_shift`` pins, and one quarter of the top's registers through the top's
-own stagger muxes. Lanes P and P+4 lie in different rows and different columns,
-so each phase draws its current from two separate regions of the bump grid.
+Each phase leaves through a ``trc_clock_gate``, on whose clock pin the
+generated clock ``shift_phaseP`` is defined. Phase P clocks lanes P and P+4
+through their ``clk_shift`` pins, and one quarter of the top's registers
+through the top's own stagger muxes. Lanes P and P+4 lie in different rows and
+different columns, so each phase draws its current from two separate regions of
+the bump grid.
 
 Each phase clocks two of the eight lanes and a quarter of the top's registers,
 which is 25% of the flops when the top's quarters are equal, against the limit
@@ -862,10 +863,10 @@ A shift load and unload with a capture between them runs as follows:
 3. The tester lowers ``scan_en`` between two groups, so that every phase
    gets the same number of pulses. Counting rising ``scan_clk`` edges from
    the first one after ``test_mode`` rises as edge 1, phase P rises on edge
-   4m+P+1 (m = 0, 1, ...). ``scan_en`` falls after the phase-3 edge 4m+4 of
-   a group and at least one gate setup time before the next phase-0 edge
-   4m+5. The phase gates close at once, and the stagger control then lowers
-   ``shift_select``.
+   4m+P+1 (m = 0, 1, ...). ``scan_en`` falls 0.5 to 1.0 ns after the
+   phase-3 edge 4m+4 of a group, counted as the Integration Notes, section 5,
+   give it. The phase gates close at once, and the stagger control then
+   lowers ``shift_select``.
 4. The tester gives the capture edges on ``clk_core`` and ``clk_link``, parks
    them low again, and raises ``scan_en`` for the unload.
 
