@@ -301,7 +301,7 @@ handoff: lane-handoff top-handoff
 # run writes build/signoff/NAME. The project's own checks follow; make -k
 # runs them all even when one fails.
 SIGNOFF       ?= signoff
-OWN_CHECKS    := four-state flat-timing clock-insertion slvt-share \
+OWN_CHECKS    := four-state flat-timing clock-insertion scan-en-window slvt-share \
                  check-chains-lane check-chains-top shift-sim-lane shift-sim-top \
                  ir-lane ir-top ir-flat
 

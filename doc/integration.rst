@@ -132,16 +132,19 @@ hold of the phase-3 scan enables and of phase gate 3, and the late bound the
 setup of phase gate 0 at the next edge. The margins of the built block are
 given below.
 
-======================================== ============ ============ ==========
-check, shift mode                        SS           FF           run
-======================================== ============ ============ ==========
-``scan_en`` hold at scan enables, worst  +178.7 ps    +318.0 ps    clock tree
-``scan_en`` setup at phase gate 0        +495.3 ps    +669.2 ps    clock tree
-``gate_state`` setup at a phase gate     +814.4 ps    +892.0 ps    clock tree
-======================================== ============ ============ ==========
+============================================ ============ ============
+check, shift mode                            SS           FF
+============================================ ============ ============
+``scan_en`` hold at the top's scan enables   +129.5 ps    +275.1 ps
+``scan_en`` hold at a lane's scan enables    +347.6 ps    +401.3 ps
+``scan_en`` hold at a phase gate             +756.3 ps    +674.4 ps
+``scan_en`` setup at a phase gate            +481.5 ps    +684.2 ps
+``gate_state`` setup at a phase gate         +816.5 ps    +896.9 ps
+============================================ ============ ============
 
-The figures are estimates on the top's clock-tree database with placement
-parasitics, before routing, with the fall bounded at 0.5 and 1.0 ns.
+The figures come from the flat timing of the routed block with its lanes
+(``make scan-en-window``), with the fall bounded at 0.5 and 1.0 ns after every
+``scan_clk`` edge and the lanes' scan enables timed from the port.
 
 The block has C = 8K + T chains, K for each lane and T for the top, each of at
 most 300 flops. Every chain inverts, because its flops have only a QN output.

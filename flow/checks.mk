@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk  Flat timing, clock insertion and SLVT share checks
+# checks.mk  Flat timing, clock insertion, scan_en window and SLVT share checks
 # ============================================================================
 
 STA          ?= sta
@@ -26,7 +26,7 @@ define run_check
 	fi
 endef
 
-.PHONY: flat-timing clock-insertion slvt-share
+.PHONY: flat-timing clock-insertion scan-en-window slvt-share
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -52,6 +52,22 @@ flat-timing: $(FLAT_RUNS)
 clock-insertion: $(LIB_STAMP)
 	$(call run_check,clock insertion,$(CHECK_DIR)/clock_insertion/clock_insertion.log, \
 	    env CHECK_REPORT_DIR=$(CHECK_DIR)/clock_insertion $(STA) -no_splash -threads 4 -exit scripts/clock_insertion.tcl)
+
+# ----------------------------------------------------------------------------
+# scan_en window
+# ----------------------------------------------------------------------------
+# The shift mode's scan_en fall window, flat with the lanes' scan enables
+# timed, one session a corner
+SCAN_EN_RUNS := $(foreach corner,SS FF,scan-en-window-$(corner))
+
+.PHONY: $(SCAN_EN_RUNS)
+
+$(SCAN_EN_RUNS): scan-en-window-%: $(LIB_STAMP)
+	$(call run_check,scan_en window $*,$(CHECK_DIR)/scan_en_window/$*.log, \
+	    env FLAT_CORNER=$* CHECK_REPORT_DIR=$(CHECK_DIR)/scan_en_window $(STA) -no_splash -threads 4 -exit scripts/scan_en_window.tcl)
+
+scan-en-window: $(SCAN_EN_RUNS)
+	@cat $(foreach corner,SS FF,$(CHECK_DIR)/scan_en_window/scan_en_window_$(corner).txt)
 
 # ----------------------------------------------------------------------------
 # SLVT share

@@ -58,3 +58,53 @@ as static.
 Not checked: the window on routed parasitics and after the shift-mode hold
 repair (the sign-off of the top's final reads it); the scan-enable hold of
 lanes 3 and 7 against phase 3 at the top.
+
+The window on the routed top, flat
+==================================
+
+``scripts/scan_en_window.tcl`` (``make scan-en-window``) loads both final netlists with their SPEFs as the flat timing check
+does, reads the top's shift constraints, lifts their case analysis of
+``scan_en`` on the eight lane pins, and times ``scan_en`` from the port with
+its window of 0.5 to 1.0 ns after every ``scan_clk`` edge. Each phase clock
+is then checked against the fall after each of its edges, so every lane's
+scan enables get the hold check that lanes 3 and 7 need after the phase-3
+edge. It judges hold per lane and for the top's registers, and hold and
+setup at each phase gate enable; setup from ``scan_en`` to the registers,
+which see no phase edge after the fall, and ``gate_state`` to the gate
+enables are reported only.
+
+Run on the final of the port skew ECO on the build of ed3a778 (top) with the
+lane of the build of b187e83, one session a corner:
+
+========================================== =========== ===========
+check, shift mode                          SS          FF
+========================================== =========== ===========
+``scan_en`` hold, top registers            +129.5 ps   +275.1 ps
+``scan_en`` hold, lane 0                   +422.3 ps   +452.2 ps
+``scan_en`` hold, lane 1                   +424.3 ps   +476.3 ps
+``scan_en`` hold, lane 2                   +400.0 ps   +431.5 ps
+``scan_en`` hold, lane 3                   +436.1 ps   +464.2 ps
+``scan_en`` hold, lane 4                   +400.4 ps   +446.9 ps
+``scan_en`` hold, lane 5                   +347.6 ps   +411.3 ps
+``scan_en`` hold, lane 6                   +609.2 ps   +584.7 ps
+``scan_en`` hold, lane 7                   +361.6 ps   +401.3 ps
+``scan_en`` hold, phase gates 0 to 3       +756.3 ps   +674.4 ps
+``scan_en`` setup, phase gates 0 to 3      +481.5 ps   +684.2 ps
+``scan_en`` setup, registers (not judged)  +313.9 ps   +525.7 ps
+``gate_state`` setup, gate enables         +816.5 ps   +896.9 ps
+``gate_state`` hold, gate enables          +971.1 ps   +986.8 ps
+========================================== =========== ===========
+
+The worst top endpoints at SS are the scan enables of the defect merge's
+spine stage of pair 0 and its column registers on phase 0 (+129.5 ps); the
+estimate on the clock-tree database was +178.7 ps. Setup at gate 0, the
+window's late bound, is +521.5 ps at SS (+495.3 ps estimated); the worst
+gate setup is gate 2's, +481.5 ps.
+
+``tests/faults/scan_en_window.sh`` ran on the same databases: with the early
+bound set to 0 ps (``SCAN_EN_EARLY_PS=0``) the check fails on hold (lane 0
+first, -77.7 ps at SS), and without the top's SPEF it stops.
+
+Not checked: sign-off's top shift mode still holds ``scan_en`` at the lane
+pins, since the lane views time it against ``clk_core`` alone; this flat
+check is where the lanes' scan enables are timed against the phases.

@@ -10,20 +10,8 @@ export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 scratch=$(mktemp -d "${TMPDIR:-/tmp}/flat_timing_fault.XXXXXX")
 trap 'rm -rf "$scratch"' EXIT
 failed=0
-
-# Expect the check to exit non-zero with a line matching the pattern
-expect_fail() {
-    local name=$1 pattern=$2 log=$3 status=$4
-    local line
-    line=$(grep -E -m1 "$pattern" "$log")
-    if [ "$status" -ne 0 ] && [ -n "$line" ]; then
-        echo "PASS fault flat_timing/$name: $line"
-    else
-        echo "FAIL fault flat_timing/$name: exit status $status, no line matching '$pattern'"
-        tail -20 "$log" | sed 's/^/    /'
-        failed=1
-    fi
-}
+fault_check=flat_timing
+source tests/faults/expect_fail.sh
 
 # ----------------------------------------------------------------------------
 # Top netlist

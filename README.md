@@ -100,14 +100,14 @@ netlist as that of 910632e) and the lane's from the build of b187e83
 | lane sign-off | SIGNOFF PASS | PASS: setup +13.1 ps, hold +7.2 ps, DRC and LVS clean, 32.871 mW | `signoff run` on the lane of 461c718 | met |
 | lane static IR | 0.4% at the workload's power | 0.216% | `signoff run` on the lane of 461c718 | met |
 | lane insertion and skew shares | 255 ps (268 ps derated), 50 ps | lane of 461c718: latest sink 243.1 ps derated late at SS, skew 27.6 ps on its final (the lane's final report); earlier lanes: 301.6 ps derated late at SS, skew 34.0 ps (rebuild of 0b7fa23; 288.1 ps and 35.6 ps in the flat check on the top's final); the lane of 37f6f74 reads 260.9 ps and 29.8 ps on its final (246.8 ps and 36.6 ps for the lane of 553ac14) | `final_clock` report of the lane of 461c718; `lane_eco`, `make clock-insertion` (`top_root_rebuild`), `lane_tree` | met on the lane of 461c718; in the flat check not yet run |
-| top trunk, placement parasitics | 280 ps (294 ps derated), lanes within 20 ps | previous design (RTL of 980ada8): 276.2 to 277.8 ps, 1.7 ps apart after the tree (commit 89b1c34) | `top_global_route` | open for the present design |
+| top trunk, placement parasitics | 280 ps (294 ps derated), lanes within 20 ps | present design (tree stage of the build of b187e83, on which the final stands): lane pins 194.7 to 200.3 ps late at SS, 5.6 ps apart, after the tree's repair; a build of d216995 from an empty build folder wrote the same report; previous design (RTL of 980ada8): 276.2 to 277.8 ps, 1.7 ps apart (commit 89b1c34) | `cts_clock_repaired.txt` of the top's tree stage; `top_global_route` | met |
 | flat insertion and skew | 595 ps and 100 ps | present design (port skew ECO on the build of ed3a778): 492.0 ps from the port to any sink and 69.2 ps between any two sinks at SS, flat, on its final (516.6 ps and 93.8 ps on the final before the port skew ECO); previous design (RTL of 980ada8): 571.1 ps and 77.0 ps | `make clock-insertion` (`restart_repairs`, section "Port skew ECO on the build of ed3a778"; `top_root_rebuild`) | met |
 | top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | present design (port skew ECO on the build of ed3a778): 241.9 ps to a lane pin, pins 9.2 ps apart, flat on its final; the top's registers 42.2 ps from the mean lane sink against the plan's 30 ps (WARN row; 66.8 ps before the port skew ECO) | `make clock-insertion` (`restart_repairs`) | met; plan share open |
 | top routing | no overflow, no router violation | present design (build of ed3a778 and its port skew ECO, stages up to the ECO DRC from the build of b187e83): no overflowing gcell at global route; detailed route, ECO route (one M4 short, cleared by the ECO DRC stage), post-route ECO (round 1 on its third attempt), clock ECO, slew ECO and port skew ECO routes end with no violation; DRC and LVS pass in sign-off | `restart_repairs`, `signoff run` | met |
 | top sign-off, flat timing | SIGNOFF PASS, no negative slack | present design (port skew ECO on the build of ed3a778): SIGNOFF OPEN, 28 passed, `ir` open as its `tool:` row; port skew of `clk_core` 35.5 ps at SS, 37.7 ps at TT, 40.8 ps at FF against 47.15 ps; slack passes in every mode and corner (setup +7.6 ps at SS, hold +6.1 ps at FF); flat: func and capture setup +7.6 ps at SS, hold +29.7 ps at SS and +6.1 ps at FF; shift-mode setup +461.9 ps and hold +25.4 ps at SS, hold +2.7 ps at FF | `signoff run`, `make flat-timing` (`restart_repairs`, section "Port skew ECO on the build of ed3a778") | open: `ir` (`tool:` row) |
 | scan chains | at most 300 flops, within 10%, no phase over 30% | present design (port skew ECO on the build of ed3a778): 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2% | `make check-chains-top` on that top final, `make check-chains-lane` on the lane's final of the build of b187e83 (`restart_repairs`); the scan stages of the build of b187e83 wrote the committed maps again unchanged | met |
 | shift simulation | every chain shifts, capture between loads, equal pulses on every phase | PASS on the top's final of the port skew ECO on the build of ed3a778 (164 chains, 40,092 chain flops, 251 and 502 pulses on each phase, 0, 2, 4 and 6 ns after each group start) and on the lane of 461c718 (251 and 502 pulses on each phase; its build of b187e83); the restored equal-pulse check fails on the bench of 980ada8 ([251, 251, 250, 250]) | `make shift-sim-top` (`restart_repairs`), `make shift-sim-lane` (build of b187e83; `shift_sim` section 2) | met |
-| phase-gate enables, shift | every timing exception written, hold met in shift | `gate_state` to the gate enables setup +814.4 ps at SS; `scan_en` with its 0.5 to 1.0 ns window: hold at the scan enables +178.7 ps SS and +318.0 ps FF, setup at phase gate 0 +495.3 ps SS (estimates on the clock-tree database, placement parasitics) ; sign-off of the top's final (port skew ECO on the build of ed3a778) passes slack in the shift mode: setup +461.9 ps at SS, hold +17.3 ps at SS, +16.3 ps at TT and +6.1 ps at FF | `shift_constraints`, commit a6181f3; `signoff run --early` on the synthesized top; `signoff run` (`restart_repairs`) | met |
+| phase-gate enables, shift | every timing exception written, hold met in shift | present design (port skew ECO on the build of ed3a778), flat with the lanes' scan enables timed: `scan_en` with its 0.5 to 1.0 ns window, hold at the top's scan enables +129.5 ps SS and +275.1 ps FF, at a lane's +347.6 ps SS (lane 5) and +401.3 ps FF (lane 7), setup at a phase gate +481.5 ps SS and +684.2 ps FF; `gate_state` to the gate enables setup +816.5 ps SS; sign-off of that final passes slack in the shift mode: setup +461.9 ps at SS, hold +17.3 ps at SS, +16.3 ps at TT and +6.1 ps at FF | `make scan-en-window` (`shift_constraints`, section "The window on the routed top, flat"); `signoff run` (`restart_repairs`) | met |
 | `scan_en` multicycle of the flow constraints | a proof or a bench assertion | asserted by the shift bench at both levels, and seen failing with `clk_core` running through a shift | `shift_sim` | met |
 | SLVT share | at most 28% | present design (port skew ECO on the build of ed3a778): lane 11.43%, top 6.74%, flat 10.87% of cells | `make slvt-share` on the final databases (`restart_repairs`) | met |
 | static IR per rail, both workloads | lane 0.5%, top 2.5%, flat 3% at 1.25 times power | present design (port skew ECO on the build of ed3a778, activity from netlist simulation of its final): top 1.777% VDD and 2.026% VSS dense, 0.579% and 0.570% shift; flat 1.726% and 1.989% dense, 0.565% and 0.558% shift; lane 0.366% and 0.402% dense, 0.073% and 0.081% shift | `make ir-lane ir-top ir-flat` (`restart_repairs`, section "Port skew ECO on the build of ed3a778") | met |
@@ -146,7 +146,7 @@ database and reruns only when the content of its inputs changes.
 | `make top-cts` | top synthesis, floorplan, power grid, placement, scan and clock trees |
 | `make top-final top-handoff` | the top's global and detailed routing, the ECO's func, shift and recover passes, its whole route, the repair of the route's last violations, the threshold pass, two rounds of the post-route ECO, the clock ECO, the slew ECO and the port skew ECO (new cells routed in the existing wiring), fill, merged GDS and hand-off views (the recover pass runs again without its guard when its setup repair stops on the global route); `TOP_FINAL_SOURCE=6_10_eco_slew` builds the final from the slew ECO, `6_9_eco_clock` from the clock ECO, `6_8_eco_post` from the post-route ECO, `6_7_eco_vt` from the threshold pass, `6_2_route` from the routed database without ECO |
 | `make ir-lane ir-top ir-flat` | static IR of both workloads at each level, with maps |
-| `make flat-timing clock-insertion slvt-share` | the project's own flat timing, flat insertion and skew, and SLVT share checks |
+| `make flat-timing clock-insertion scan-en-window slvt-share` | the project's own flat timing, flat insertion and skew, `scan_en` window of the shift mode, and SLVT share checks |
 | `make check-chains-lane check-chains-top shift-sim-lane shift-sim-top` | the chain map check and the gate-level shift simulation |
 | `make signoff` | every level built to GDS and its views, `signoff run` on the lane and then the top, and every own check (use `make -k`) |
 | `make pictures` | the layout pictures |
@@ -207,19 +207,19 @@ Beyond those, the following are open:
   the build of ed3a778 it kept all 850 data pins that the shift step
   listed (func setup at SS of 725 ps and more at the tap FIFO entries), so
   its refusing branch has not run;
-- the shift constraints' `scan_en` window and margins (Integration Notes,
-  section 5) are estimates on the clock-tree database; lanes 3 and 7 take
-  `scan_en` at their pins as a constant in the top's shift mode, since the
-  lane views time it against `clk_core` alone, so their own scan-enable
-  hold against phase 3 is timed in the lane's shift mode only;
+- sign-off's top shift mode takes `scan_en` at the lane pins as a
+  constant, since the lane views time it against `clk_core` alone; the
+  lanes' scan enables are timed against the phases with the `scan_en`
+  window only by the project's flat check (`make scan-en-window`), which
+  passes on the present final;
 - `TOP_CLOCK_IDEAL=1` of `scripts/flat_timing.tcl`, a development option,
   no longer makes the phase trees ideal, since the phase clocks now start
   at the phase gates' clock pins;
-- the clock plan's shares on the top's final (`make clock-insertion`,
-  WARN rows): lane pins 22.7 ps apart against 20 ps, since the ECO's
-  clock balance delays column 1's pins, and the top's registers 45.1 ps
-  from the mean lane sink against 30 ps; the specification's limits,
-  595 ps and 100 ps flat, are met;
+- the clock plan's share of the top's registers on the top's final
+  (`make clock-insertion`, WARN row): 42.2 ps from the mean lane sink
+  against the plan's 30 ps (lane pins 9.2 ps apart against 20 ps); the
+  specification's limits, 595 ps and 100 ps flat, are met at 492.0 ps
+  and 69.2 ps;
 - the ECO recover pass of the root rebuild: its setup repair stopped on its first
   move in the incremental global route (`GRT-0228`, an edge usage below
   zero on the spine at x = 301 um), guarded or not, and ends only without
