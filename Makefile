@@ -82,8 +82,8 @@ define lane_openroad
 	@echo "lane $(1): $(LANE_SCRIPTS)/$(1).tcl"
 	@start=$$(date +%s); \
 	$(LANE_ENV) $(2) $(OPENROAD) -no_init -no_splash -exit $(LANE_SCRIPTS)/$(1).tcl \
-	    > $(LANE_LOGS)/$(1).log 2>&1 || { tail -20 $(LANE_LOGS)/$(1).log; exit 1; }; \
-	echo "lane $(1): $$(( $$(date +%s) - start )) s"
+	    > $(LANE_LOGS)/$(1)$(3).log 2>&1 || { tail -20 $(LANE_LOGS)/$(1)$(3).log; exit 1; }; \
+	echo "lane $(1)$(3): $$(( $$(date +%s) - start )) s"
 endef
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-scan lane-cts lane-route lane-eco lane-final lane-abstract \
@@ -226,8 +226,7 @@ lane-abstract: $(LANE_DIR)/$(LANE).lef
 LANE_MODE_SDC := $(foreach mode,func capture shift,$(LANE_DIR)/views/$(LANE)_$(mode).sdc)
 
 $(LANE_DIR)/views/$(LANE)_%.sdc: $(LANE_DIR)/7_abstract.stamp $(LANE_DIR)/6_final.odb $(LANE_SCRIPTS)/mode_sdc.tcl
-	$(call lane_openroad,mode_sdc,VIEW_MODE=$*)
-	@mv $(LANE_LOGS)/mode_sdc.log $(LANE_LOGS)/mode_sdc_$*.log
+	$(call lane_openroad,mode_sdc,VIEW_MODE=$*,_$*)
 
 # Hand-off views of the lane in one folder
 HANDOFF_DIR  := $(BUILD_DIR)/handoff
@@ -270,8 +269,7 @@ $(TOP_DIR)/$(TOP).lef: $(TOP_DIR)/7_abstract.stamp $(TOP_DIR)/6_final.odb
 	@mv $(TOP_LOGS)/timing_model.log $(TOP_LOGS)/timing_model_TT.log
 
 $(TOP_DIR)/views/$(TOP)_%.sdc: $(TOP_DIR)/7_abstract.stamp $(TOP_DIR)/6_final.odb
-	$(call top_openroad,mode_sdc,VIEW_MODE=$*)
-	@mv $(TOP_LOGS)/mode_sdc.log $(TOP_LOGS)/mode_sdc_$*.log
+	$(call top_openroad,mode_sdc,VIEW_MODE=$*,_$*)
 
 .PHONY: top-abstract top-handoff handoff
 top-abstract: $(TOP_DIR)/$(TOP).lef

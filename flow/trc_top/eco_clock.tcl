@@ -144,6 +144,9 @@ foreach change $changes {
                 if {![$term isOutputSignal]} { lappend loads $term }
             }
             odb::dbInst_destroy $inst
+            # Two neighbours of one chain: the first one's input net is
+            # the second one's output, which goes here
+            dict unset ::touched [$output getName]
             foreach term $loads {
                 $term disconnect
                 $term connect $input
