@@ -508,3 +508,23 @@ final gave SIGNOFF OPEN with 28 passed (2,510 s), with the same port
 skew, slack, cell area and ``ir`` figures as above. The own checks above
 were run on the first of the two finals, whose DEF and netlist are the
 same.
+
+Clock ECO mend on the build of ed3a778
+======================================
+
+The clock ECO's bypass (``flow/trc_top/eco_clock.tcl``) cleared the wires of
+every net that it had touched after the edits, and a bypass destroys the
+buffer's output net; a second bypass on the neighbouring buffer of the same
+chain would have left that destroyed net in its list. Commit d266ff1 drops
+the output net from the list as the port skew ECO's copy does. Its list on
+this build holds no such pair, and ``make -j2 handoff`` ran the clock ECO
+(854 s, route clean on its first attempt), the slew ECO (1,248 s), the
+port skew ECO (967 s), the final and the views again: ``6_9_eco_clock.odb``,
+``6_11_eco_skew.odb``, ``6_final.def`` and ``6_final.v`` came out byte for
+byte as before, so sign-off's verdict and the own checks above stand for
+this final. The same commit gives each mode's SDC view its own log: the
+first attempt of that run stopped when the three lane views, run side by
+side, moved one shared log.
+
+``signoff run signoff/trc_top.toml --only ir`` on this final, run again
+with signoff 1.6d, gave the same 2.9567% on VDD and 2.8762% on VSS.

@@ -85,8 +85,9 @@ of 461c718 mends defects that its bench cases show failing.
 Each row names its run: a bench run (`+test=NAME`), a `signoff run`, a
 record in `runs/`, or one of the project's own checks. The top's figures
 of the present design come from the final of the port skew ECO on the
-build of ed3a778 (commit 07133f5, whose stage gives the same DEF and
-netlist as that of 910632e) and the lane's from the build of b187e83
+build of ed3a778 (commit 07133f5; the port skew ECO of 910632e and the
+clock ECO as mended in d266ff1 give the same DEF and
+netlist byte for byte) and the lane's from the build of b187e83
 (the same lane, rebuilt unchanged), unless a row names another run.
 
 | target | limit | measured | run | state |
@@ -175,12 +176,7 @@ Beyond those, the following are open:
   out, and its flow reading after the route showed about 5 ps more for
   each (24.6 ps gained where 30.1 ps was counted), since the buffer left
   ahead of the mux then drives the longer net; a stage that needs its
-  whole counted gain would fall short. The clock
-  ECO's `eco_clock.tcl` would clear the wires of a net that it has
-  already destroyed where it takes out two neighbouring buffers of one
-  chain (the port skew ECO's copy of that code drops the net first); the
-  clock ECO list of the build of ed3a778 held no such pair (each of its
-  eight bypassed buffers hangs on a net of the tree). The two earlier trials (branch
+  whole counted gain would fall short. The two earlier trials (branch
   `port-skew-trial`, commits e1253d5 and c3173f7, record
   `restart_repairs`, section "Build of ed3a778"), a clock repeater and a
   wider wire, are not part of the flow. Flat
