@@ -528,3 +528,43 @@ side, moved one shared log.
 
 ``signoff run signoff/trc_top.toml --only ir`` on this final, run again
 with signoff 1.6d, gave the same 2.9567% on VDD and 2.8762% on VSS.
+
+Build of d216995 from an empty build folder
+===========================================
+
+A clone of d216995 (the flow of the final above; later commits change
+documents, own checks, the clock ECO's bypass and the views' logs) was
+built with ``make -j2 handoff`` into an empty build folder, at the flow's
+pinned thread counts (4, and 12 for the top's detailed routing), beside
+the other runs of the session.
+
+The lane's stages took 25 minutes in all (route 479 s, ECO 282 s), and its
+``6_final.def``, ``6_final.v``, SPEF (apart from its date line) and timing
+views came out byte for byte as those of the build of b187e83.
+``signoff run signoff/trc_lane.toml -j 4`` in that build folder gave
+SIGNOFF PASS with 29 passed (setup +13.1 ps, hold +7.2 ps, 32.871 mW).
+
+The top's stages up to scan (synthesis 13 s, floorplan 6 s, power grid
+42 s, placement 90 s, scan 24 s) gave the same databases byte for byte.
+Its tree stage (166 s) did not: one hold buffer, ``hold7360``, stands at
+the same site as FN where the signed-off build has N, and the tree's
+report ``cts_clock_repaired.txt`` and the stage log's arrival line are the
+same. ``flow/trc_top/cts.tcl`` was then run twice more on the signed-off
+build's ``4_2_scan.odb``: one run gave that build's database byte for
+byte, the other flipped ``hold6466`` (N for FN) and ``delaybuf_50_clk_link``
+(S for FS). The stage's last step, ``optimize_mirroring``, is the one that
+sets orientations alone, so the build from an empty folder follows its own
+path from the tree on.
+
+Stage times of the top after the tree: global route 68 s, detailed route
+1,661 s, ECO extraction 57 s, func pass 128 s, shift pass 2,774 s, recover
+pass 390 s, ECO route 4,030 s, ECO DRC 23 s with its checks, threshold
+pass 291 s, post-route ECO round 1 780 s on its third attempt (the first
+two stopped on a pin without an access point, at
+``g_tap[1].u_tap_fifo.entry[230]_reg/SI`` and at ``hold9935/A``, and
+routed those nets again).
+Round 2 took 753 s, and the clock ECO 895 s on its first attempt; its list
+differs from the signed-off build's (seven bypasses of the clock balance's
+leaf delays and the same nine clock gate swaps, against eight bypasses).
+The slew ECO, port skew ECO, final and views were still running when this
+record was written.

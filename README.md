@@ -186,13 +186,27 @@ Beyond those, the following are open:
   clock net at lane 7's edge (record `lane_tree`, section 9); the ECO DRC
   stage now moves the cells of such a net off the lane's edge (commit
   c1d9053), which no repair has used yet;
-- a full build of the top takes about six hours after the lane's half
-  hour (build of b187e83: detailed route 3,165 s, shift ECO 3,484 s, ECO
-  route 5,295 s, post-route ECO 2,565 s of routing), and sign-off about 40
-  minutes at eight jobs (build of ed3a778), so a build and its sign-off
-  from an empty build folder do not fit one working session of eight
-  hours. The build of ed3a778 ran from the threshold pass on a build
-  folder kept from the session before (3 h 20 min to the final);
+- a build from an empty build folder and its sign-off have not yet run
+  within one working session: a build of d216995 from an empty folder
+  (record `restart_repairs`, section "Build of d216995 from an empty
+  build folder") built the lane in 25 minutes, signed it off (SIGNOFF
+  PASS, the same figures) and took the top through its ECO route (4,030
+  s), post-route ECO and clock ECO in about five hours, with detailed
+  route 1,661 s and shift pass 2,774 s against 3,165 s and 3,484 s in the
+  build of b187e83, which shared the machine with more runs; its top
+  final and sign-off are not yet recorded. Sign-off takes about 40
+  minutes at eight jobs;
+- the top's tree stage does not repeat exactly: its `optimize_mirroring`
+  (OpenROAD 26Q2) flips one or two cells at the same sites differently
+  from run to run (three runs of `flow/trc_top/cts.tcl` on the same
+  scan database at four threads gave three different databases, each
+  apart from the others by an N or FN, S or FS orientation alone), so a
+  build from an empty build folder leaves the signed-off final from the
+  tree stage on and needs its own sign-off; every stage ahead of the tree
+  repeated byte for byte, the stages after it repeat on their own input
+  (see the clock ECO mend in `restart_repairs`), and the lane, whose
+  placement, scan and tree stages call `optimize_mirroring` too, came out
+  byte for byte the same in a build from an empty build folder;
 - the flow's sessions that estimate parasitics (placement to global
   route, the ECO's func, shift and recover passes), the top's ECO
   extraction and ECO DRC check sessions and every lane session still
@@ -277,7 +291,8 @@ Beyond those, the following are open:
   code and the legalization and route of the other ECO stages,
   `eco_skew_list.tcl` holds a sixth copy of `hold_open_clock_gates` and
   `worst_at`, and `eco_skew_extract.tcl` repeats the slew ECO's
-  extraction. Changing
+  extraction. The fault scripts under `tests/faults` repeat their
+  preamble (scratch folder and clean-up) in the same shape. Changing
   `eco.tcl` or `eco_route.tcl` reruns the top's ECO and its two-hour
   route, and `eco_post.tcl` the post-route ECO's two rounds;
 - `flow/ir/cell_models.sv` holds one latch model for each clock gate cell
