@@ -566,5 +566,31 @@ routed those nets again).
 Round 2 took 753 s, and the clock ECO 895 s on its first attempt; its list
 differs from the signed-off build's (seven bypasses of the clock balance's
 leaf delays and the same nine clock gate swaps, against eight bypasses).
-The slew ECO, port skew ECO, final and views were still running when this
-record was written.
+The slew ECO took 1,006 s, and the port skew ECO bypassed three buffers
+(``clock_delay_48``, ``clock_delay_65`` and ``clock_delay_64``, the last two
+neighbours of one chain) with 39 hold lines, 861 s; the final, GDS and views
+followed. The build ran 5 h 30 min from the empty folder to the top's views
+(15:27 to 20:57), the lane included.
+
+``signoff run signoff/trc_top.toml -j 12`` on that final (25 minutes) gave
+SIGNOFF FAIL with 28 passed: ``slack`` fails three items, hold at SS alone,
+on one tap input:
+
+.. code-block:: text
+
+   hold/func/SS     -2.3 ps  tap4_tdata[1] to g_tap[4].u_tap_fifo.entry[67]_reg/D, 1 endpoint
+   hold/capture/SS  -2.3 ps  the same path
+   hold/shift/SS    -9.1 ps  the same path, 2 endpoints
+   hold at TT +12.2 ps on the same path; at FF +2.8 ps (func) and +7.7 ps (shift) elsewhere
+   setup +6.2 ps at SS (tap 3 read path); cell area 6,084.8 um2; power 278.97 mW
+   port skew clk_core 33.3 ps SS, 38.7 ps TT, 43.9 ps FF (47.15); clk_link 51.5 ps SS (83.3)
+
+``ir`` stays open as its ``tool:`` row, and DRC, LVS, routing, clocks,
+electrical, gate-level simulation and mutants pass. The capture register
+is the latest of the 2,896 ``clk_link`` port registers at SS (439 ps
+against their mean of 388 ps), behind a tap FIFO entry gate whose output
+slew is 128 ps, and the input's budget counts from that mean; the
+post-route ECO, the clock ECO and the port skew ECO repair hold at FF,
+where this path passes, so nothing in the flow reads it at SS. The
+signed-off final of the build of ed3a778 has hold +29.7 ps at SS, so
+that build did not meet it.

@@ -186,16 +186,19 @@ Beyond those, the following are open:
   clock net at lane 7's edge (record `lane_tree`, section 9); the ECO DRC
   stage now moves the cells of such a net off the lane's edge (commit
   c1d9053), which no repair has used yet;
-- a build from an empty build folder and its sign-off have not yet run
-  within one working session: a build of d216995 from an empty folder
-  (record `restart_repairs`, section "Build of d216995 from an empty
-  build folder") built the lane in 25 minutes, signed it off (SIGNOFF
-  PASS, the same figures) and took the top through its ECO route (4,030
-  s), post-route ECO and clock ECO in about five hours, with detailed
-  route 1,661 s and shift pass 2,774 s against 3,165 s and 3,484 s in the
-  build of b187e83, which shared the machine with more runs; its top
-  final and sign-off are not yet recorded. Sign-off takes about 40
-  minutes at eight jobs;
+- a build from an empty build folder does not yet reach sign-off by
+  itself: the build of d216995 from an empty folder (record
+  `restart_repairs`, section "Build of d216995 from an empty build
+  folder") built the lane (SIGNOFF PASS, the same figures) and the top to
+  its views in 5 h 30 min, and sign-off (25 minutes at twelve jobs) gave
+  SIGNOFF FAIL on hold at SS alone: `tap4_tdata[1]` to
+  `g_tap[4].u_tap_fifo.entry[67]_reg/D` misses by 2.3 ps in func and
+  capture and 9.1 ps in shift (setup +6.2 ps, port skew and the other
+  checks pass, `ir` open as its `tool:` row). The flow's post-route hold
+  repairs read FF, where that path passes; its capture register is the
+  latest `clk_link` port register at SS. No stage reads port hold at SS
+  yet, so a build whose tree comes out otherwise (see the next item) can
+  end short of it, as this one did;
 - the top's tree stage does not repeat exactly: its `optimize_mirroring`
   (OpenROAD 26Q2) flips one or two cells at the same sites differently
   from run to run (three runs of `flow/trc_top/cts.tcl` on the same
