@@ -593,4 +593,4 @@ slew is 128 ps, and the input's budget counts from that mean; the
 post-route ECO, the clock ECO and the port skew ECO repair hold at FF,
 where this path passes, so nothing in the flow reads it at SS. The
 signed-off final of the build of ed3a778 has hold +29.7 ps at SS, so
-that build did not meet it.
+that build did not run into it.
