@@ -281,6 +281,31 @@ if {[llength $placement_markers]} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+
+    # Fixed cells under a blockage
+    set blocked_boxes {}
+    foreach blockage $blockages {
+        set box [$blockage getBBox]
+        lappend blocked_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        set ibox [$inst getBBox]
+        foreach blocked $blocked_boxes {
+            lassign $blocked bx0 by0 bx1 by1
+            if {[$ibox xMax] > $bx0 && [$ibox xMin] < $bx1 && [$ibox yMax] > $by0 && [$ibox yMin] < $by1} {
+                puts $report "kept under a blockage: [$inst getName] ([[$inst getMaster] getName], [$inst getPlacementStatus])"
+                break
+            }
+        }
+    }
+
+    # The placement check runs once the blockages are gone: it counts any
+    # cell on a blocked site as out of its row, and the tap and end cells
+    # that the blockages cover stay where they are.
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
     check_placement -verbose
     set moved {}
     foreach inst [$block getInsts] {
@@ -290,9 +315,6 @@ if {[llength $placement_markers]} {
             lappend moved $inst
             puts $report "moved [$inst getName] from [dict get $places $name] to [$inst getLocation] [$inst getOrient]"
         }
-    }
-    foreach blockage $blockages {
-        odb::dbBlockage_destroy $blockage
     }
     puts "ECO DRC: [llength $moved] cells moved"
 
