@@ -287,6 +287,15 @@ class Program:
     def resume(self):
         self.config(0xFF, model.ADDRESS_RESUME, 0)
 
+    def reset_registers(self):
+        """Reset values of the registers, in the model's stream alone."""
+        # The model has no reset, so a core reset reaches it as these writes.
+        # They go into no operation, and the bench never sends them.
+        for address, data in ((model.ADDRESS_FOCUS_BIN, model.RESET_FOCUS_BIN),
+                              (model.ADDRESS_TOLERANCE, model.RESET_TOLERANCE),
+                              (model.ADDRESS_QUARTZ, model.RESET_QUARTZ | model.RESET_QUARTZ << 16)):
+            self.coverage.append(model.Beat(model.config_beat(0xFF, address, data), user=1))
+
     def pause(self, cycles):
         self.operations.append((OP_PAUSE, cycles))
 
@@ -582,6 +591,24 @@ def run_reset_core(library):
     reset_frames(program, 5, 2)
     program.reset(1, 2, 1, 37, 6, RESET_CORE)
     program.reset(3, 5, 0, 400, 9, RESET_CORE)
+
+    # A low tolerance in every lane, then a core reset between frames. The
+    # frame after it writes FOCUS_BIN and QUARTZ alone, so every lane is
+    # back on the reset value of TOLERANCE and flags nothing.
+    written = program.frame(10, 2, preamble=full_preamble(tolerance=60000))
+
+    def core_reset(p):
+        p.wait_frame(written)
+        p.pause(100)
+        p.reset_now(3, RESET_CORE)
+        p.reset_registers()
+
+    def focus_and_quartz(p):
+        p.config(0xFF, model.ADDRESS_FOCUS_BIN, TRUE_FOCUS_BIN)
+        p.config(0xFF, model.ADDRESS_QUARTZ, QUARTZ_T | QUARTZ_R << 16)
+
+    program.frame(12, 2, preamble=core_reset)
+    program.frame(14, 2, preamble=focus_and_quartz)
     return program
 
 

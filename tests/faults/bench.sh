@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# bench.sh  Testbench fails on RTL with a stall or kernel fault
+# bench.sh  Testbench fails on RTL with a one-line fault
 # ============================================================================
 
 set -u
@@ -79,5 +79,12 @@ expect_fail row0_needs_credit trc_lane_input.sv 253 "(~target_valid | credit_ava
 expect_fail kernel_bit_lost trc_lane_config.sv 122 "= part_data;" \
     "= (index == 3) ? (part_data & ~32'h0000_1000) : part_data;" memory \
     "ERROR .*lane [0-7] record [0-9]+ of frame 5"
+
+# ----------------------------------------------------------------------------
+# TOLERANCE loses its reset value
+# ----------------------------------------------------------------------------
+# The frame after the last core reset writes no TOLERANCE, so every lane keeps the low tolerance of the frame before it
+expect_fail tolerance_unreset trc_lane_config.sv 49 "tolerance <= TOLERANCE_RESET;" ";" reset_core \
+    "ERROR .*lane [0-7] sent an unexpected record"
 
 exit $failed
