@@ -317,9 +317,10 @@ $(TOP_DIR)/6_10_eco_slew.odb: $(TOP_DIR)/6_10_eco_slew.stamp $(TOP_DIR)/6_10_eco
 # mean arrival on the slew ECO's extracted parasitics takes its clock
 # earlier by delay buffers of the clock balance taken out ahead of its
 # stagger mux; the paths that its registers launch and that then fall
-# under the hold floor, in the func and capture modes, get delay buffers;
+# under the hold floor at FF, in the func and capture modes, get delay
+# buffers, and so does every endpoint under it at SS in all three modes;
 # setup behind each bypass and at each delay-buffered pin is checked in
-# both modes (eco_skew_list.tcl, eco_skew.tcl)
+# every mode (eco_skew_list.tcl, eco_skew.tcl)
 $(TOP_DIR)/6_11_eco_skew_source.stamp: $(TOP_DIR)/6_10_eco_slew.stamp FORCE
 	$(call content_stamp,$@,$(TOP_DIR)/6_10_eco_slew.stamp $(TOP_SCRIPTS)/eco_skew_extract.tcl)
 
@@ -333,8 +334,12 @@ $(TOP_DIR)/6_11_eco_skew.odb: $(TOP_DIR)/6_11_eco_skew.stamp $(TOP_DIR)/6_11_eco
 	$(call top_openroad,eco_skew_list,ECO_SKEW_STEP=bypass,_bypass)
 	$(call top_openroad,eco_skew_list,ECO_SKEW_STEP=hold ECO_SKEW_MODE=func,_hold_func)
 	$(call top_openroad,eco_skew_list,ECO_SKEW_STEP=hold ECO_SKEW_MODE=capture,_hold_capture)
+	$(call top_openroad,eco_skew_list,ECO_SKEW_STEP=hold_slow ECO_SKEW_MODE=func,_hold_slow_func)
+	$(call top_openroad,eco_skew_list,ECO_SKEW_STEP=hold_slow ECO_SKEW_MODE=capture,_hold_slow_capture)
+	$(call top_openroad,eco_skew_list,ECO_SKEW_STEP=hold_slow ECO_SKEW_MODE=shift,_hold_slow_shift)
 	$(call top_openroad,eco_skew_list,ECO_SKEW_STEP=check ECO_SKEW_MODE=func,_check_func)
 	$(call top_openroad,eco_skew_list,ECO_SKEW_STEP=check ECO_SKEW_MODE=capture,_check_capture)
+	$(call top_openroad,eco_skew_list,ECO_SKEW_STEP=check ECO_SKEW_MODE=shift,_check_shift)
 	$(call eco_route_attempts,eco_skew,,$(TOP_DIR)/6_11_eco_skew_clear.txt,eco_skew)
 
 top-eco: $(TOP_DIR)/6_11_eco_skew.odb

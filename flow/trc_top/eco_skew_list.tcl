@@ -23,10 +23,18 @@
 #           that the registers behind a bypass launch to a pin not behind
 #           it, which then falls under the hold floor with the bypassed
 #           delay counted, takes delay buffers ahead of its endpoint
-#   check   SS, in the mode ECO_SKEW_MODE (func, then capture): the
+#   hold_slow
+#           SS, in the mode ECO_SKEW_MODE (func, capture, then shift): as
+#           the step hold, and every other endpoint under the hold floor
+#           at SS takes delay buffers too. No earlier stage reads hold at
+#           SS, where the capture clock of an input port path comes latest
+#   check   SS, in the mode ECO_SKEW_MODE (func, capture, then shift): the
 #           registers and clock gates behind each bypass keep the setup
 #           floor, and so does every pin that takes delay buffers, with
 #           hold_setup counted for each, or the step fails
+#
+# The bypassed buffers carry clk_core alone, so in shift mode no register
+# moves.
 #
 # List lines, one change each:
 #   bypass INSTANCE    the buffer out, its loads on its input net
@@ -40,13 +48,15 @@ source $::env(FLOW_DIR)/trc_top/top.tcl
 
 set step $::env(ECO_SKEW_STEP)
 switch $step {
-    bypass  { set corner SS; set mode func }
-    hold    { set corner FF; set mode $::env(ECO_SKEW_MODE) }
-    check   { set corner SS; set mode $::env(ECO_SKEW_MODE) }
-    default { error "ECO_SKEW_STEP is bypass, hold or check, not $step" }
+    bypass    { set corner SS; set mode func }
+    hold      { set corner FF; set mode $::env(ECO_SKEW_MODE) }
+    hold_slow { set corner SS; set mode $::env(ECO_SKEW_MODE) }
+    check     { set corner SS; set mode $::env(ECO_SKEW_MODE) }
+    default   { error "ECO_SKEW_STEP is bypass, hold, hold_slow or check, not $step" }
 }
-if {$mode ni {func capture}} {
-    error "ECO skew ($step): the mode is func or capture, not $mode"
+set modes [expr {$step in {hold_slow check} ? {func capture shift} : {func capture}}]
+if {$mode ni $modes} {
+    error "ECO skew ($step): the mode is one of $modes, not $mode"
 }
 set source      6_10_eco_slew
 set spef        $stage_dir/6_11_eco_skew_source.spef
@@ -59,12 +69,14 @@ set report_file $report_dir/eco_skew_list_${step}_$mode.txt
 # slew ECO of the build of ed3a778 this session read tap 6's skid
 # registers 63.9 ps from the mean, sign-off 57.6 ps). Floors in ps; a
 # delay buffer ahead of a pin counts hold_step of hold at FF, as in the
-# post-route ECO.
+# post-route ECO, and hold_step_slow at SS, where a BUFx2 takes 22 to 27 ps
+# at 1 fF.
 set skew_share  0.05
 set skew_margin 8.0
 set setup_floor 5.0
 set hold_floor  5.0
 set hold_step   10.0
+set hold_step_slow 20.0
 set hold_setup  25.0
 # A bypassed buffer of the clock balance leaves its neighbour in the chain
 # driving the next one over a longer net: its gain is its delay less this.
@@ -401,7 +413,7 @@ if {$step eq "bypass"} {
     }
 } else {
     # ------------------------------------------------------------------------
-    # Steps hold and check: the list so far
+    # Steps hold, hold_slow and check: the list so far
     # ------------------------------------------------------------------------
     if {![file exists $list_file]} {
         error "ECO skew ($step): the list $list_file of the step before is missing"
@@ -428,7 +440,7 @@ if {$step eq "bypass"} {
     # Bypasses on one path add up: the delay counted for each register
     set shift [dict create]
     set groups [dict create]
-    foreach cell $bypasses {
+    foreach cell [expr {$mode eq "shift" ? {} : $bypasses}] {
         set delay [buffer_delay $cell]
         lassign [clock_sinks $cell] behind gates
         foreach register $behind {
@@ -478,6 +490,7 @@ if {$step eq "bypass"} {
 
     # Hold: a path between two registers that move together keeps its
     # slack; any other endpoint loses the launching register's shift
+    set step_ps [expr {$corner eq "SS" ? $hold_step_slow : $hold_step}]
     set worst 1e9
     set count 0
     dict for {name moved} $shift {
@@ -502,17 +515,54 @@ if {$step eq "bypass"} {
             set slack [expr {[get_property $path slack] - $lost}]
             set worst [expr {min($worst, $slack)}]
             if {$slack >= $hold_floor} continue
-            set need [expr {int(ceil(($hold_floor - $slack) / $hold_step))}]
+            set need [expr {int(ceil(($hold_floor - $slack) / $step_ps))}]
             if {![dict exists $holds $end_name] || [dict get $holds $end_name] < $need} {
                 dict set holds $end_name $need
             }
             incr count
-            puts $report [format "%s -> %s: %s hold %.1f ps with %.1f ps earlier at FF, %d delay buffers" \
-                              $name $end_name $mode [expr {$slack + $lost}] $lost $need]
+            puts $report [format "%s -> %s: %s hold %.1f ps with %.1f ps earlier at %s, %d delay buffers" \
+                              $name $end_name $mode [expr {$slack + $lost}] $lost $corner $need]
         }
     }
-    puts $report [format "%d registers moved, worst %s hold after the move %.1f ps, %d paths under the floor" \
-                      [dict size $shift] $mode $worst $count]
+
+    # Step hold_slow: every endpoint under the floor, its launching
+    # register's shift taken and its own given back
+    if {$step eq "hold_slow"} {
+        set reach [expr {$hold_floor + [tcl::mathfunc::max 0.0 {*}[dict values $shift]]}]
+        foreach path [find_timing_paths -path_delay min -slack_max $reach \
+                          -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+            set end [$path pin]
+            set lost 0.0
+            set start [get_property $path startpoint]
+            if {![$start is_top_level_port]} {
+                set launch [sta::sta_to_db_inst [$start instance]]
+                if {[dict exists $shift [$launch getName]]} {
+                    set lost [dict get $shift [$launch getName]]
+                }
+            }
+            if {[$end is_top_level_port]} {
+                set end_name "PORT:[get_full_name $end]"
+            } else {
+                set db_end [sta::sta_to_db_inst [$end instance]]
+                set end_name "[$db_end getName]/[get_property $end lib_pin_name]"
+                if {[dict exists $shift [$db_end getName]]} {
+                    set lost [expr {$lost - [dict get $shift [$db_end getName]]}]
+                }
+            }
+            set slack [expr {[get_property $path slack] - $lost}]
+            set worst [expr {min($worst, $slack)}]
+            if {$slack >= $hold_floor} continue
+            set need [expr {int(ceil(($hold_floor - $slack) / $step_ps))}]
+            if {![dict exists $holds $end_name] || [dict get $holds $end_name] < $need} {
+                dict set holds $end_name $need
+            }
+            incr count
+            puts $report [format "%s -> %s: %s hold %.1f ps, %.1f ps lost to the bypasses, at SS, %d delay buffers" \
+                              [get_full_name $start] $end_name $mode [get_property $path slack] $lost $need]
+        }
+    }
+    puts $report [format "%d registers moved, worst %s hold at %s after the move %.1f ps, %d paths under the floor" \
+                      [dict size $shift] $mode $corner $worst $count]
     foreach cell $bypasses {
         lappend changes [list bypass [$cell getName]]
     }
