@@ -594,3 +594,83 @@ post-route ECO, the clock ECO and the port skew ECO repair hold at FF,
 where this path passes, so nothing in the flow reads it at SS. The
 signed-off final of the build of ed3a778 has hold +29.7 ps at SS, so
 that build did not run into it.
+
+ECO DRC placement check at a lane's edge
+========================================
+
+A build of c37debf from a clean checkout stopped in the ECO DRC stage on
+two other machines:
+
+.. code-block:: text
+
+   [ERROR DPL-0033] detailed placement checks failed.
+   Error: eco_drc.tcl, 363 DPL-0033
+
+The stage's placement repair puts a hard blockage on each marker and on a
+strip beside a lane's edge for a marker whose net has a cell there, and
+ran ``check_placement`` with those blockages still in place. The
+placement check counts every cell on a blocked site as out of its rows,
+and the tap and end cells under a blockage are fixed, so the legalizer
+leaves them there. The top's taps have no halo, so an end cap stands at
+the end of every row beside a lane, and every edge strip covers about 25
+of them. The build of ed3a778 and the build of d216995 from an empty
+folder never took that branch, since their ECO route left only supply
+via markers or none.
+
+The fault was shown with synthetic router markers from
+``scripts/eco_drc_probe.tcl`` on the global route of a build of c37debf
+on this machine (an M6 short inside lane 0 beside the cell ``_28932_``
+at its east edge, and an M2 short over the end cap
+``PHY_EDGE_ROW_101_west_Right_100``), each given to the stage by
+``ECO_DRC_SOURCE`` and ``ECO_DRC_REPORT``:
+
+.. code-block:: text
+
+   [WARNING DPL-0004] Placed in rows check failed (25).
+    PHY_EDGE_ROW_353_2_Left_1084
+    ...
+   [ERROR DPL-0033] detailed placement checks failed.
+   Error: eco_drc.tcl, 363 DPL-0033
+
+Both markers stopped the stage as it was, at the same line. Commit
+11cae64 lists the fixed cells under the blockages in
+``eco_drc_markers.txt``, removes the blockages and only then runs the
+check. On the same inputs the check passed and the repair went on: 128
+and 1 cells moved, 217 and 2 nets cleared. A run with both markers on
+the detailed route of the same build listed 50 end caps under the
+blockages, moved 129 cells, stopped once on a pin without an access
+point (``DRT-1231``, the SE pin of a defect merge register, as the
+stage's attempts allow) and was stopped by hand in its second attempt's
+detailed route at 177 violations, 70% into its first pass, to free the
+cores for the build. That route was not completed.
+
+Hold at SS in the port skew ECO
+===============================
+
+The build of d216995 from an empty folder missed hold at SS at one tap
+input (section "Build of d216995 from an empty build folder"), where
+every hold repair of the flow reads FF. Commit 76a494b adds the step
+``hold_slow`` to the port skew ECO's list, in the func, capture and
+shift modes: the paths that a bypass moves are counted as in the FF
+step, and every other endpoint under the 5 ps floor at SS takes one
+delay buffer for each 20 ps missing (BUFx2 in RVT takes 22 to 27 ps at 1
+fF at SS, 11 to 12 ps at FF). The check step then reads setup at SS in
+all three modes, 25 ps counted for each buffer.
+
+The list steps were run on the detailed route of the build of c37debf,
+a database whose timing the ECO has not yet repaired, to see them work
+end to end:
+
+.. code-block:: text
+
+   ECO skew (bypass, func): 3 changes
+   ECO skew (hold, func): 30 changes
+   ECO skew (hold, capture): 30 changes
+   ECO skew (hold_slow, func): 97 changes
+   ECO skew (hold_slow, capture): 97 changes
+   ECO skew (hold_slow, shift): 415 changes
+   ECO skew (check): func setup kept behind 3 bypasses and at 412 delay-buffered pins
+   ECO skew (check): capture setup kept behind 3 bypasses and at 412 delay-buffered pins
+   ECO skew (check): shift setup kept behind 0 bypasses and at 412 delay-buffered pins
+
+The changes themselves were not applied to that database.

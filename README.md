@@ -94,9 +94,9 @@ netlist byte for byte) and the lane's from the build of b187e83
 |---|---|---|---|---|
 | lane throughput | at least 353 Mpixel/s (530 planned) | 529.5 Mpixel/s, lowest lane | `+test=workload` in `signoff run` on the lane of 461c718 | met |
 | solver issue rate | at least 1,050 MHz | 1,059 MHz (529.5 x 24 / 12) | `+test=workload` | met |
-| bench | every run passes | all twelve runs pass at both levels; the top's bench check takes 26 s with its build, against the 40 s that sign-off asks for all runs together | `signoff run --only lock,design,bench` on 461c718 (top), `signoff run` on the lane of 461c718 | met |
-| mutants | 26 of 30, 14 of 20 in control | top 100% and 90% in control, lane 100% and 95%; survivors: the stagger counter's `lag` inverted and `window_valid`'s clear stuck at 0 (top), the lane's `rst_n` stuck in its clear (lane), see the open items | `signoff run --only coverage,mutants` on 461c718 | met, survivors open |
-| coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage,mutants` on 461c718 | met |
+| bench | every run passes | all twelve runs pass at both levels; the top's bench check takes 47 s with its build on a loaded machine (26 s on 461c718, before `reset_core` gained its last three frames); `reset_core` ends on a frame that runs on TOLERANCE's reset value, and fails on the register without its reset (`tests/faults/bench.sh`, `tolerance_unreset`) | `signoff run --only design,bench,coverage,mutants` on c1ee782 (both levels) | met |
+| mutants | 26 of 30, 14 of 20 in control | top 100% and 90% in control, lane 100% and 95%, on 461c718 and on c1ee782; survivors: the stagger counter's `lag` inverted and `window_valid`'s clear stuck at 0 (top), the lane's `rst_n` stuck in its clear (lane), see the open items | `signoff run --only coverage,mutants` on 461c718 and on c1ee782 | met, survivors open |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage,mutants` on 461c718 and on c1ee782 | met |
 | four-state reset | no unknown control output | none unknown after reset, nor `shift_select` after `test_mode` rises with `scan_clk` parked; the case without reset is seen to fail, and the `test_mode` case fails on the RTL of 980ada8 | `scripts/four_state.sh` (CI), `restart_repairs` | met |
 | lane sign-off | SIGNOFF PASS | PASS: setup +13.1 ps, hold +7.2 ps, DRC and LVS clean, 32.871 mW | `signoff run` on the lane of 461c718 | met |
 | lane static IR | 0.4% at the workload's power | 0.216% | `signoff run` on the lane of 461c718 | met |
@@ -184,8 +184,13 @@ Beyond those, the following are open:
   they ran. The top of b73015d on the
   lane of 37f6f74 stopped in its ECO DRC stage on an M6 short of a gated
   clock net at lane 7's edge (record `lane_tree`, section 9); the ECO DRC
-  stage now moves the cells of such a net off the lane's edge (commit
-  c1d9053), which no repair has used yet;
+  stage moves the cells of such a net off the lane's edge (commit
+  c1d9053). Up to 11cae64 that move stopped the stage in its placement
+  check (`DPL-0033`, the end caps beside the lane under its blockage),
+  as a build of c37debf did on two other machines; with 11cae64 the check
+  passes on synthetic markers (record `restart_repairs`, section "ECO DRC
+  placement check at a lane's edge"), and the repair's route after such
+  a move has not run to its end;
 - a build from an empty build folder does not yet reach sign-off by
   itself: the build of d216995 from an empty folder (record
   `restart_repairs`, section "Build of d216995 from an empty build
