@@ -104,4 +104,6 @@ top on lane of 461c718  910632e SIGNOFF OPEN      +7.6     0          +6.1   \  
 top on lane of 461c718  07133f5 SIGNOFF OPEN      +7.6     0          +6.1   \        0     6,078         restart_repairs
 lane, empty build       d216995 SIGNOFF PASS      +13.1    0          +7.2   0        0     4,651         restart_repairs
 top, empty build        d216995 SIGNOFF FAIL      +6.2     0          -2.3   \        0     6,085         restart_repairs
+lane, empty build       76a494b SIGNOFF PASS      +13.1    0          +7.2   0        0     4,651         restart_repairs
+top, empty build        76a494b SIGNOFF OPEN      +6.2     0          +2.8   \        0     6,085         restart_repairs
 ======================= ======= ================= ======== ========== ====== ======== ===== ============= ====================

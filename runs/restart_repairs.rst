@@ -674,3 +674,60 @@ end to end:
    ECO skew (check): shift setup kept behind 0 bypasses and at 412 delay-buffered pins
 
 The changes themselves were not applied to that database.
+
+Build of 76a494b from an empty build folder
+===========================================
+
+A clone of 76a494b (the ECO DRC and port skew ECO above) was built with
+``make -j2 handoff`` into an empty build folder on a new machine, at the
+flow's pinned thread counts. The make was stopped once after the top's
+scan stage and started again with the ECO route as its target, then with
+``handoff`` once the ECO route was done; the stages that had finished
+were kept by their stamps. The build took 5 h 7 min from the empty
+folder to the top's views, the lane included.
+
+The lane signed off as before: ``signoff run signoff/trc_lane.toml -j 3``
+gave SIGNOFF PASS with 29 passed (setup +13.1 ps at SS, hold +7.2 ps at
+FF, 32.871 mW).
+
+The top's ECO route ended with no violation (3,687 s), so the ECO DRC
+had no marker to repair. The post-route ECO's first round routed on its
+third attempt (pins without an access point, among them
+``g_tap[1].u_tap_fifo.entry[230]_reg/SI``). The port skew ECO bypassed
+``clock_delay_48``, ``clock_delay_65`` and ``clock_delay_64``, and its
+new SS step read the tap input that the build of d216995 had missed
+(the same figures), so three delay buffers were added to the 39 of the
+FF step:
+
+.. code-block:: text
+
+   tap4_tdata[1] -> g_tap\[4\].u_tap_fifo.entry\[67\]_reg/D: func hold -2.3 ps, 0.0 ps lost to the bypasses, at SS, 1 delay buffers
+   tap4_tdata[1] -> g_tap\[4\].u_tap_fifo.entry\[67\]_reg/D: shift hold -9.1 ps, 0.0 ps lost to the bypasses, at SS, 1 delay buffers
+   tap4_tdata[1] -> g_tap\[4\].u_tap_fifo.entry\[133\]_reg/D: shift hold -0.5 ps, 0.0 ps lost to the bypasses, at SS, 1 delay buffers
+   tap4_tdata[1] -> g_tap\[4\].u_tap_fifo.entry\[45\]_reg/D: shift hold 4.2 ps, 0.0 ps lost to the bypasses, at SS, 1 delay buffers
+   ECO skew: changes made bypass 3 hold 42
+
+``signoff run signoff/trc_top.toml -j 12`` on that final (about 20
+minutes) gave SIGNOFF OPEN with 29 passed, ``ir`` open as its ``tool:``
+row alone (2.9567% and 2.8762%, as on every final since the build of
+ed3a778).
+
+The following table gives the figures of both builds from an empty folder.
+
+============================== ================= =================
+sign-off figure                d216995           76a494b
+============================== ================= =================
+verdict                        SIGNOFF FAIL      SIGNOFF OPEN
+hold at SS, func and capture   -2.3 ps           +27.3 ps
+hold at SS, shift              -9.1 ps           +10.7 ps
+hold at FF                     +2.8 ps           +2.8 ps
+setup at SS                    +6.2 ps           +6.2 ps
+port skew clk_core SS/TT/FF    33.3/38.7/43.9 ps 33.3/38.7/43.9 ps
+port skew clk_link SS          51.5 ps           51.6 ps
+cell area                      6,084.8 um2       6,085.0 um2
+power                          278.97 mW         278.97 mW
+============================== ================= =================
+
+Not run on this build at the time of writing: the project's own checks
+(``make own-checks``), and ``make signoff`` as one command; its parts
+were run as listed here.

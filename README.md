@@ -71,6 +71,18 @@ static IR run stands in and passes). The first sign-off run on that final
 read FAIL only because the port skew row of `signoff/pending` then had
 nothing under it; the row was taken out.
 
+A build of 76a494b from an empty build folder on a new machine (record
+`restart_repairs`, section "Build of 76a494b from an empty build
+folder"), with the ECO DRC's placement check mended (11cae64) and a hold
+step at SS in the port skew ECO (76a494b), took 5 h 7 min to the top's
+views. Its lane gives SIGNOFF PASS with the figures above, and its top
+SIGNOFF OPEN with 29 passed and `ir` open as its `tool:` row alone
+(setup +6.2 ps at SS, hold +2.8 ps at FF and +27.3 ps at SS, shift-mode
+hold +10.7 ps at SS, port skew of `clk_core` 33.3 ps at SS, 6,085.0 um2,
+278.97 mW). The top's figures in the table stay those of the build of
+ed3a778, since its tree stage does not repeat exactly (see the open
+items); both finals reach the same verdict.
+
 The top signed before the RTL change (record `top_root_rebuild`, RTL of
 980ada8, lane of 04dce42) ended SIGNOFF OPEN with 28 passed and one
 `tool:` row (ir, 2.93% against 2%; the project's own IR run stands in).
@@ -105,7 +117,7 @@ netlist byte for byte) and the lane's from the build of b187e83
 | flat insertion and skew | 595 ps and 100 ps | present design (port skew ECO on the build of ed3a778): 492.0 ps from the port to any sink and 69.2 ps between any two sinks at SS, flat, on its final (516.6 ps and 93.8 ps on the final before the port skew ECO); previous design (RTL of 980ada8): 571.1 ps and 77.0 ps | `make clock-insertion` (`restart_repairs`, section "Port skew ECO on the build of ed3a778"; `top_root_rebuild`) | met |
 | top trunk on routed parasitics | 280 ps (294 ps derated), lanes within 20 ps | present design (port skew ECO on the build of ed3a778): 241.9 ps to a lane pin, pins 9.2 ps apart, flat on its final; the top's registers 42.2 ps from the mean lane sink against the plan's 30 ps (WARN row; 66.8 ps before the port skew ECO) | `make clock-insertion` (`restart_repairs`) | met; plan share open |
 | top routing | no overflow, no router violation | present design (build of ed3a778 and its port skew ECO, stages up to the ECO DRC from the build of b187e83): no overflowing gcell at global route; detailed route, ECO route (one M4 short, cleared by the ECO DRC stage), post-route ECO (round 1 on its third attempt), clock ECO, slew ECO and port skew ECO routes end with no violation; DRC and LVS pass in sign-off | `restart_repairs`, `signoff run` | met |
-| top sign-off, flat timing | SIGNOFF PASS, no negative slack | present design (port skew ECO on the build of ed3a778): SIGNOFF OPEN, 28 passed, `ir` open as its `tool:` row; port skew of `clk_core` 35.5 ps at SS, 37.7 ps at TT, 40.8 ps at FF against 47.15 ps; slack passes in every mode and corner (setup +7.6 ps at SS, hold +6.1 ps at FF); flat: func and capture setup +7.6 ps at SS, hold +29.7 ps at SS and +6.1 ps at FF; shift-mode setup +461.9 ps and hold +25.4 ps at SS, hold +2.7 ps at FF | `signoff run`, `make flat-timing` (`restart_repairs`, section "Port skew ECO on the build of ed3a778") | open: `ir` (`tool:` row) |
+| top sign-off, flat timing | SIGNOFF PASS, no negative slack | present design (port skew ECO on the build of ed3a778): SIGNOFF OPEN, 28 passed, `ir` open as its `tool:` row; port skew of `clk_core` 35.5 ps at SS, 37.7 ps at TT, 40.8 ps at FF against 47.15 ps; slack passes in every mode and corner (setup +7.6 ps at SS, hold +6.1 ps at FF); flat: func and capture setup +7.6 ps at SS, hold +29.7 ps at SS and +6.1 ps at FF; shift-mode setup +461.9 ps and hold +25.4 ps at SS, hold +2.7 ps at FF ; the build of 76a494b from an empty build folder: SIGNOFF OPEN, 29 passed, `ir` open alone, setup +6.2 ps at SS, hold +2.8 ps at FF and +27.3 ps at SS, shift-mode hold +10.7 ps at SS | `signoff run`, `make flat-timing` (`restart_repairs`, sections "Port skew ECO on the build of ed3a778" and "Build of 76a494b from an empty build folder") | open: `ir` (`tool:` row) |
 | scan chains | at most 300 flops, within 10%, no phase over 30% | present design (port skew ECO on the build of ed3a778): 164 chains of 227 to 247 flops (8.8%), phases 24.8% to 25.2% | `make check-chains-top` on that top final, `make check-chains-lane` on the lane's final of the build of b187e83 (`restart_repairs`); the scan stages of the build of b187e83 wrote the committed maps again unchanged | met |
 | shift simulation | every chain shifts, capture between loads, equal pulses on every phase | PASS on the top's final of the port skew ECO on the build of ed3a778 (164 chains, 40,092 chain flops, 251 and 502 pulses on each phase, 0, 2, 4 and 6 ns after each group start) and on the lane of 461c718 (251 and 502 pulses on each phase; its build of b187e83); the restored equal-pulse check fails on the bench of 980ada8 ([251, 251, 250, 250]) | `make shift-sim-top` (`restart_repairs`), `make shift-sim-lane` (build of b187e83; `shift_sim` section 2) | met |
 | phase-gate enables, shift | every timing exception written, hold met in shift | present design (port skew ECO on the build of ed3a778), flat with the lanes' scan enables timed: `scan_en` with its 0.5 to 1.0 ns window, hold at the top's scan enables +129.5 ps SS and +275.1 ps FF, at a lane's +347.6 ps SS (lane 5) and +401.3 ps FF (lane 7), setup at a phase gate +481.5 ps SS and +684.2 ps FF; `gate_state` to the gate enables setup +816.5 ps SS; sign-off of that final passes slack in the shift mode: setup +461.9 ps at SS, hold +17.3 ps at SS, +16.3 ps at TT and +6.1 ps at FF | `make scan-en-window` (`shift_constraints`, section "The window on the routed top, flat"); `signoff run` (`restart_repairs`) | met |
@@ -191,19 +203,16 @@ Beyond those, the following are open:
   passes on synthetic markers (record `restart_repairs`, section "ECO DRC
   placement check at a lane's edge"), and the repair's route after such
   a move has not run to its end;
-- a build from an empty build folder does not yet reach sign-off by
-  itself: the build of d216995 from an empty folder (record
-  `restart_repairs`, section "Build of d216995 from an empty build
-  folder") built the lane (SIGNOFF PASS, the same figures) and the top to
-  its views in 5 h 30 min, and sign-off (25 minutes at twelve jobs) gave
-  SIGNOFF FAIL on hold at SS alone: `tap4_tdata[1]` to
-  `g_tap[4].u_tap_fifo.entry[67]_reg/D` misses by 2.3 ps in func and
-  capture and 9.1 ps in shift (setup +6.2 ps, port skew and the other
-  checks pass, `ir` open as its `tool:` row). The flow's post-route hold
-  repairs read FF, where that path passes; its capture register is the
-  latest `clk_link` port register at SS. No stage reads port hold at SS
-  yet, so a build whose tree comes out otherwise (see the next item) can
-  end short of it, as this one did;
+- a build from an empty build folder reaches sign-off's verdict only as
+  far as one build shows: the build of 76a494b from an empty folder on a
+  new machine (record `restart_repairs`, section "Build of 76a494b from an
+  empty build folder") gave SIGNOFF PASS on the lane and SIGNOFF OPEN on
+  the top, `ir` open as its `tool:` row alone, after the port skew ECO's
+  SS hold step mended the tap input that the build of d216995 had missed
+  (hold at SS -2.3 ps and -9.1 ps there, +27.3 ps and +10.7 ps here). Its
+  ECO route left no marker, so the ECO DRC's mended placement check (see
+  above) did not run in it. The project's own checks and `make signoff`
+  as one command have not run on that build;
 - the top's tree stage does not repeat exactly: its `optimize_mirroring`
   (OpenROAD 26Q2) flips one or two cells at the same sites differently
   from run to run (three runs of `flow/trc_top/cts.tcl` on the same
