@@ -728,6 +728,23 @@ cell area                      6,084.8 um2       6,085.0 um2
 power                          278.97 mW         278.97 mW
 ============================== ================= =================
 
-Not run on this build at the time of writing: the project's own checks
-(``make own-checks``), and ``make signoff`` as one command; its parts
-were run as listed here.
+``make -k -j2 own-checks`` then ran on that build (about 65 minutes)
+and ended with no failed target:
+
+.. code-block:: text
+
+   PASS flat timing func    SS setup WNS      6.2 ps   hold 26.4 ps; FF hold 8.0 ps
+   PASS flat timing shift   SS setup WNS    425.7 ps   hold 21.0 ps; FF hold 4.4 ps
+   PASS clock insertion insertion delay 492.7 ps (595.0), skew 67.7 ps (100.0)
+   WARN clock insertion mismatch between lane pins                20.8 ps against 20.0 ps
+   WARN clock insertion top registers against the mean lane sink  40.9 ps against 30.0 ps
+   PASS scan_en window SS scan_en, any endpoint  hold 149.6 ps; phase gate 0 setup 484.2 ps
+   PASS slvt share trc_top 6.61%, flat 10.85% (28%)
+   CHAIN CHECK PASS (lane and top; 164 chains of 227 to 247 flops)
+   PASS shift simulation (load, shift, capture, 251 and 502 pulses on each phase)
+   PASS ir lane, top and flat, dense and shift (flat dense 1.725%, limit 3%)
+
+The two WARN rows are the clock plan's shares. The lane pins are 20.8 ps
+apart on this final, against 9.2 ps on the final of the build of
+ed3a778. ``make signoff`` was not run as one command, but each of its
+parts ran on this build as listed here.

@@ -211,8 +211,10 @@ Beyond those, the following are open:
   SS hold step mended the tap input that the build of d216995 had missed
   (hold at SS -2.3 ps and -9.1 ps there, +27.3 ps and +10.7 ps here). Its
   ECO route left no marker, so the ECO DRC's mended placement check (see
-  above) did not run in it. The project's own checks and `make signoff`
-  as one command have not run on that build;
+  above) did not run in it. The project's own checks pass on that build,
+  with the clock plan's lane pins 20.8 ps apart against 20 ps (a WARN
+  row, 9.2 ps on the build of ed3a778). `make signoff` was not run there
+  as one command, but each of its parts was;
 - the top's tree stage does not repeat exactly: its `optimize_mirroring`
   (OpenROAD 26Q2) flips one or two cells at the same sites differently
   from run to run (three runs of `flow/trc_top/cts.tcl` on the same
